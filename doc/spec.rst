@@ -1,0 +1,397 @@
+Linden-SJU specification
+========================
+
+Linden-SJU is the sparse-fiber join unit of the sparse linear algebra
+accelerator. A job names 64 fibers, each a strictly increasing list of 32-bit
+coordinates in memory, such as the column indices of a sparse row. The unit
+reads the fibers over an AXI4 read port and merges them in four lanes of 16
+fibers each. Each lane sends its own stream of groups to the combine unit. A
+group is one coordinate, a 16-bit mask of the lane's fibers that hold it, and
+the position of the coordinate in each of those fibers. In union mode every
+coordinate of the lane's active fibers gives one group. In intersection mode
+only coordinates held by every active fiber of the lane are sent. These are
+the union and intersection stream operations of the SparseCore paper (section
+"How SparseCore turns sparse computation into stream set operations").
+
+The unit is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top level
+``sju`` with four instances (``u_lane0`` to ``u_lane3``) of the hardened
+partition ``sju_lane``. Ports, formats, registers and the outcome of every
+contention are specified in the Linden-SJU interface document. This document
+covers the structure, the floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+The host writes a job as 64 descriptor beats. The descriptor queue keeps up to
+four jobs in one 256x128 memory, and sends each lane the 16 setup beats of its
+fibers. A lane asks for blocks of 32 bytes (eight coordinates) whenever one of
+a fiber's four prefetch slots is free. The fetch engine reads the fiber's base
+address from the descriptor memory, issues the AXI read with the lane number
+as ARID, and reserves a place in the lane's 64-beat return ring. Since the
+fabric keeps the order of each ID, a lane's beats come back in the order of
+its requests, and the lane maps them to their slots with a tag FIFO. The
+return buffer drains each ring to its lane over the west refill bus (lanes 0
+and 1) or the east one (lanes 2 and 3).
+
+Inside a lane, the prefetch memories hold four blocks per fiber. The leaf
+heads read two coordinates at a time from them, skip the leading words of a
+fiber's first block, stop at its length and check the order. A tournament
+tree of 15 nodes merges the 16 leaf heads. Each node pops the smaller of its
+two child heads, or both when they are equal, and then ORs their leaf masks,
+so a group of any size reaches the root as one entry. The group stage counts
+positions per leaf, builds the beat, and drops groups that fail an
+intersection. A two-entry output buffer drives the join stream.
+
+Each job on each stream is framed by a header beat and a terminator beat, both
+with a zero leaf mask. The header tells the combine unit the op and the lane's
+active-leaf mask before the first group arrives, so it can apply the op to the
+groups as they come. The terminator repeats them and carries the error flags.
+
+Units and sizes
+---------------
+
+.. list-table:: Planned cells per unit
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Cells
+   * - lane
+     - refill input
+     - stages refill beats, writes each into its prefetch slot, 128 bits a cycle
+     - 2,000
+   * - lane
+     - prefetch
+     - two 1R1W 128x64 memories, four 8-coordinate blocks per leaf, read scheduling
+     - 1,500
+   * - lane
+     - refill requests
+     - per-leaf block counters, request round robin, 64-deep tag FIFO
+     - 1,500
+   * - lane
+     - leaf heads
+     - 16 FIFOs of ``LEAF_DEPTH`` coordinates, first-block skip, end marker, order check
+     - 7,000
+   * - lane
+     - tree
+     - 15 nodes in four levels, two-entry buffers, one-cycle compare and pop
+     - 5,500
+   * - lane
+     - group stage
+     - 16 position counters, beat, intersection drop, header and terminator
+     - 4,000
+   * - lane
+     - output buffer, control, BIST
+     -
+     - 3,000
+   * - lane
+     - clock tree, repair and hold buffers
+     -
+     - 1,500
+   * - top
+     - AXI read master
+     - AR issue, R capture at the pins, RID to lane
+     - 1,500
+   * - top
+     - fetch engine
+     - round robin over lane requests, address from the descriptor, ring credit
+     - 2,000
+   * - top
+     - return buffer
+     - four 64x256 memories, one ring per lane, west and east refill buses
+     - 4,000
+   * - top
+     - descriptor queue
+     - four job slots in the 256x128 memory, job setup, retirement
+     - 2,000
+   * - top
+     - registers
+     - AXI4-Lite slave, status, errors, interrupt, counters
+     - 2,500
+   * - top
+     - test controller, memory BIST
+     - group clock gates, shift phases, reset synchronizers, BIST of the top's memories
+     - 2,500
+   * - top
+     - clock tree, repair and hold buffers
+     -
+     - 1,500
+
+A lane is planned at 26,000 cells with ``LEAF_DEPTH`` 4 and the top at 16,000
+cells of its own, about 120,000 placed cells in all. ``LEAF_DEPTH`` is 4 or
+5. Depth 3 and below cannot sustain one coordinate a cycle from one leaf: a
+read decided in cycle 0 is visible to the tree in cycle 2, and each read
+brings two coordinates, so a leaf needs two entries in flight and two on hand.
+About 6,600 flip-flops a lane and 3,400 at the top give some 30,000 scan cells.
+
+Rates and latency
+-----------------
+
+Each lane consumes one coordinate a cycle unless a leaf runs dry or its stream
+is held, so the unit consumes four a cycle and reads one block every two
+cycles, half of what the AR channel can issue. With uniformly interleaved
+fibers a leaf uses a block every 128 cycles, so four blocks per leaf cover
+about 380 cycles of memory latency after the request for the next block.
+
+.. list-table:: Lane pipeline, from a prefetch read to the lane output
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - read address and enable registered in the prefetch memory
+   * - 1
+     - leaf head entry written
+   * - 2 to 5
+     - tree levels 1 to 4, one register each
+   * - 6
+     - group stage register
+   * - 7
+     - output buffer, ``join_valid`` high
+
+A coordinate reaches the lane output eight cycles after its read, within the
+bound of 11. A tree node decides to pop only from its own registered
+occupancy, so the compare-and-pop loop of each node stays inside the node and
+its two children, and a group of 16 equal coordinates takes the same eight
+cycles as a group of one.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - ``clk``
+     - 1.0 ns
+     - pin
+     - func, shift, bist
+   * - ``lite_clk``
+     - 2.0 ns
+     - pin, synchronous with ``clk``, rising on every other ``clk`` edge
+     - func, bist
+   * - ``shift_top``
+     - 5.0 ns, rising at 0 ns
+     - top group clock gate
+     - shift
+   * - ``shift_lane0`` to ``shift_lane3``
+     - 5.0 ns, rising at 1 to 4 ns
+     - lane group clock gates
+     - shift
+   * - lane ``clk``
+     - 1.0 ns (func, bist), 5.0 ns (shift)
+     - lane port
+     - all
+
+``clk`` feeds five group clock gates in the test controller, one for the top
+and one for each lane. In functional and BIST operation they pass ``clk``.
+Their enables come from registers, never from a constant, because the timer
+passes no clock through an ASAP7 clock gate whose enable is tied high. In
+shift, a five-state one-hot phase counter enables each gate once every five
+cycles. This gives five 200 MHz shift clocks with rising edges 1 ns apart, so
+the peak tester current is a fifth of a common shift. The SDC creates them as
+generated clocks on the gates' outputs with their real edges.
+
+``lite_clk`` reaches the register file through a clock multiplexer that
+``test_mode`` selects, so it never switches while a clock runs. In test it
+carries the top's group clock. ``clk`` and ``lite_clk`` are timed together. A
+signal from ``clk`` to ``lite_clk`` is a level or lasts two cycles, because
+``lite_clk`` samples every other edge.
+
+Each reset input passes a two-stage synchronizer in its own domain. Every
+other flip-flop resets synchronously, since ASAP7's scan flip-flops have no
+asynchronous reset. The synchronizers and the phase counter are not scanned
+and run on the ungated pin clocks. In ``test_mode`` the reset pins bypass the
+synchronizers, so the tester holds reset off during shift. The handshake
+outputs are forced low by the raw reset pin of their domain in the same
+cycle, which AXI4 asks for, on a path with its own timing bound.
+
+Scan and capture
+----------------
+
+Scan is full scan with clock gating. Chains hold at most 240 flip-flops and
+differ in length by at most one. They are stitched by placement, lane
+segments inside each lane and the rest at the top, so each of the 128 chains
+runs from ``scan_in`` through lanes 3, 2, 1 and 0 to the top and ``scan_out``.
+A chain passes from the later group to the earlier one through a lockup latch
+clocked by the launching group's clock, so the earlier group captures the old
+value. Each such crossing is a hold check at the fast corner against a 1 ns
+offset.
+
+``scan_en`` is an asynchronous test input. The test controller synchronizes
+it and changes the internal scan enable only between frames. A frame is one
+pulse of each shift clock in the order ``shift_top``, ``shift_lane0`` to
+``shift_lane3``. Every shift starts with ``shift_top`` after eight idle
+cycles, which let the scan enable settle at every scan cell, and ends only
+after a whole frame. The ``scan_frame`` output marks the ``clk`` cycle of each
+``shift_top`` pulse, so the tester knows the phase of every scan port.
+
+Capture is exactly one common ``clk`` pulse to all five groups, eight idle
+cycles after the last frame of a shift, once for each low period of the
+synchronized scan enable. A staggered capture would let a lane capture a value
+that the top had captured 1 ns earlier in the same frame, which a pattern
+generator that assumes one capture edge does not expect. With one common
+pulse, capture paths are the functional paths and their hold is the
+functional hold of ``clk``.
+
+Memory BIST
+-----------
+
+In BIST mode (``mbist_en`` high from reset) a March C- engine in each lane
+tests its two memories and the top's engine tests its five, all at 1 GHz and
+at once. ``mbist_done`` and ``mbist_fail`` gather all 13 memories. While
+``mbist_en`` is high the functional ports are idle, and BIST mode is left only
+through a core reset. Every memory sits behind a wrapper with its BIST
+multiplexer.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeregfile_128x64``
+     - 2 per lane
+     - 8.36 x 33.6
+     - prefetch; row = leaf, slot, half; macro A holds words 0, 1, 4, 5 of a
+       block and macro B words 2, 3, 6, 7
+   * - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - return buffer, one 64-beat ring per lane
+   * - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - descriptors, rows 64j to 64j+63 for job slot j
+
+The Liberty views of these macros are typical-only, so their paths carry a
+10% derate and every figure that rests on them is an estimate. Every macro is
+placed R0, R180, MX or MY. A FinFET memory cannot be turned by 90 degrees,
+because its fins and gates would then run across their permitted directions.
+
+Floorplan
+---------
+
+The die is a 2.5:1 rectangle, first sized at 390 by 156 um. The four lanes
+stand in a row along the south edge, lanes 0 and 1 west of a central column
+and lanes 2 and 3 east of it, unmirrored. Each lane is 65 by 130 um, with its
+wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
+north edge. A south channel of at most 12 um runs between the lanes and the
+die edge, and a north channel of at most 12 um carries job setup, requests,
+BIST and scan to the column. Gaps between lanes and the column are at most
+12 um. The height adds up to 130 + 12 + 12 = 154 um of the 156.
+
+The central column is about 100 um wide. From south to north it holds the AXI
+R and AR registers next to their pins, the four return-buffer memories in two
+columns of two with their pins facing a central spine, then the fetch engine,
+the descriptor queue, the registers and the test controller. The descriptor
+memory stands upright beside the return-buffer stack, since it may not be
+turned. The two return-buffer columns are 2 x 33.25 um wide and 2 x 46.8 um
+tall, and the upright descriptor memory adds 16.72 um of width and 84 um of
+height beside them. The west refill bus leaves the spine for lanes 0 and 1
+and the east one for lanes 2 and 3, each 256 data bits on M4 and M6 in the
+south channel, with pipeline registers where distance calls for them. Each
+join stream drops straight from its lane to its pins on M5 and M7, crossing
+the refill bus.
+
+.. list-table:: South-edge pins, west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``join0_*``, ``join1_*``
+     - 306 each, data bit 0 westmost, then ``valid`` and ``ready``
+   * - ``m_axi_ar*``
+     - 52
+   * - ``m_axi_r*``
+     - 262
+   * - ``desc_*``
+     - 130
+   * - ``s_axil_*``
+     - 106
+   * - ``join2_*``, ``join3_*``
+     - 306 each
+
+This is the combine unit's frozen order. The 1,774 south pins fit the 390 um
+edge at a pitch of 0.22 um, four to five M5 tracks. Clocks, resets, ``irq``,
+test and scan pins go on the north edge. A lane's south edge carries 565 pins
+in 65 um, on M3 and M5, and its north edge about 340.
+
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+The south channel holds 250 M4 and 187 M6 tracks in 12 um, enough for the
+259 wires of a refill bus with the power straps taken out.
+
+Power
+-----
+
+Peak power is estimated at about 13 mW a lane (6.6 mW of it flip-flop clock
+pins, 2.4 mW macros) and 16 mW for the top's own logic and macros, some
+70 mW or 1.2 W/mm2. Static IR drop must stay within 3% per rail at 1.25 times
+peak power, which is 2.4% at peak power. The drops of the two levels add, so
+the top gets 2.0% and each lane 0.4%. A lane is fed over M6 pins all across
+its area and should drop about 0.2%.
+
+The bumps form an array at 50 um pitch in x and y, VDD and VSS alternating in
+a checkerboard, so each rail's nearest bumps are 71 um apart. The array is
+centred on the die and holds only sites whose 25 um pad lies wholly on it. On
+the 390 by 156 um die that is 8 by 3 sites, at x = 20 to 370 um and y = 28,
+78 and 128 um, 12 per rail. Each bump is modelled as the points of the M9
+straps under its pad. The top's grid runs M7 to M9 over everything, with M5
+straps over its macros, whose supply pins are M4 bars. A lane's grid ends on
+M6 straps, which are its supply pins.
+
+Sign-off measures at the workload's power, so the power window is the
+full-rate interval of the union workload with all four lanes busy. The shift
+case is a second run of each level whose workload shifts alternating patterns
+with the clock gates forced on. The macros count at 1.2 mW per 128x64, 2.0 mW
+per 64x256 and 1.8 mW per 256x128, and 0.05 mW each in shift.
+
+Budgets
+-------
+
+After 30 ps of setup uncertainty and 5% OCV a stage has about 920 ps. A join
+output has a 400 ps output delay, so the output register's clock-to-output
+and the wire to the port get 570 ps. ``join_ready`` arrives 400 ps into the
+cycle and has about 520 ps to reach the output buffer's enables. The AXI4
+port's 550 ps leave 420 ps, so its inputs and outputs are registered at the
+pins. A path between lane and top goes from a register to a register and
+splits the cycle about evenly, and the lane's port budgets follow from the
+top floorplan.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C, every mode
+   * - Register clock
+     - 500 MHz, synchronous 2:1
+   * - Uncertainty
+     - 30 ps setup, 10 ps hold
+   * - Port delays
+     - AXI4 read 550 ps, join streams 400 ps, descriptors 450 ps,
+       AXI4-Lite 900 ps, scan 2 ns
+   * - SLVT cells
+     - at most 35%
+   * - Hold buffers
+     - under 8% of cell area
+   * - Lane utilization
+     - 54%
+   * - Top channels
+     - at most 12 um
+   * - Static IR drop
+     - 3% per rail at 1.25 times peak, 2.0% top and 0.4% lane at peak
+   * - Throughput
+     - at least 3,960 coordinates per 1,000 cycles for the unit
+
+The macros' typical-only views ask 50 ps of hold at every corner on some
+1,200 top and 290 lane macro inputs. Rather than buffer each one, the macros'
+clock pins join the register tree after it is built and are aimed about 40 ps
+ahead of the registers that drive them, which their short input paths afford.
+The hold buffers that remain count against the 8% target.
