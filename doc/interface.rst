@@ -14,8 +14,9 @@ rising edge of ``clk`` at the ports. The two are timed as synchronous clocks.
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the register domain. Both
 are active low and may be asserted and released at any time, independently.
-Each passes a two-stage synchronizer in its own domain, so the logic behind a
-port leaves reset on the third rising edge of its clock after the pin rises.
+Each passes a two-stage synchronizer in its own domain, so the top's logic
+leaves reset on the third rising edge of its clock after the pin rises and the
+lanes, whose resets come from a top register, on the fourth.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -215,8 +216,10 @@ is leaf ``f % 16`` of lane ``f / 16``.
 The unit holds up to four jobs, counting the ones that are running. A job is
 started once its 64th beat has been accepted. Jobs take the four descriptor
 slots in turn (0, 1, 2, 3, 0, ...), because slots are freed in job order. ``desc_ready`` is low while four
-jobs are held, while the descriptor memory serves a higher-priority access,
-in reset and while ``mbist_en`` is high. Jobs run in the order of their
+jobs are held, in every cycle in which a higher-priority access has claimed
+the descriptor memory's port for the next cycle (every cycle of a lane's 16
+setup reads among them), in reset and while ``mbist_en`` is high. A job
+counts as held from the cycle after its 64th beat is accepted. Jobs run in the order of their
 descriptors in every lane. A lane starts its part of the next job as soon as
 it has finished its part of the previous one, so lanes may be up to three jobs
 apart. A job slot is freed once every lane has finished its part.
@@ -448,7 +451,29 @@ synchronized enable ends the shift after the current frame. Eight idle cycles
 later, exactly one capture pulse goes to all five groups in the same ``clk``
 cycle, and the controller then idles until ``scan_en`` rises again. Reset pins
 bypass their synchronizers while ``test_mode`` is high, so the tester holds
-the unit out of reset through the pins.
+the unit out of reset through the pins. While the core reset is asserted in
+test mode all five group clocks pass ``clk``, so synchronous resets act.
+
+.. list-table:: Scan sequence, with ``scan_en`` changing between edges e0 and e1
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edge
+   * - internal scan enable rises after a rise of ``scan_en`` (R)
+     - e4
+   * - first ``shift_top`` pulse, ``scan_frame`` high in the cycle that it starts
+     - R + 8 = e12, then one frame every five edges
+   * - last ``shift_lane3`` pulse after a fall of ``scan_en`` (L)
+     - the first ``shift_lane3`` pulse at or after e3
+   * - internal scan enable falls
+     - L + 1
+   * - capture pulse to all five groups
+     - L + 9
+
+A change of ``scan_en`` close to e1 may be seen one edge later, and every
+edge in the table then moves by one. A fall of the enable during the eight settling cycles still shifts one whole
+frame. A rise before the capture pulse does not cancel it, and a new shift
+follows the capture at once.
 
 With ``mbist_en`` high while ``rst_n`` rises, the unit runs March C- on all 13
 macros at the core clock, the lanes' pairs of 128x64 memories and the top's
@@ -499,7 +524,8 @@ enables of the lane's two-entry output buffer directly.
    * - ``rf_valid``, ``rf_data``, ``rf_error``
      - in
      - 1, 256, 1
-     - Refill beat, in request order, with its error flag
+     - Refill beat, in request order, with its error flag. The two lanes of a
+       side share ``rf_data`` and ``rf_error`` and have a ``rf_valid`` each
    * - ``rf_credit``
      - out
      - 1
@@ -550,7 +576,7 @@ enables of the lane's two-entry output buffer directly.
    * - 34
      - ``op`` of the job
    * - 35
-     - ``range_error`` of this fiber
+     - ``range_error`` of this fiber, only for an active fiber of non-zero length
    * - 37:36
      - ``slot``, job slot
    * - 41:38
@@ -560,6 +586,9 @@ A lane is idle after reset. It takes the 16 setup beats of a job, sends the
 header, requests and merges its fibers, sends the terminator, and pulses
 ``job_done`` once the terminator has been taken and every block it requested
 has returned, so no beat of an old job can reach the next one. The top sends
-the next setup only after ``job_done``. The top addresses block ``b`` of leaf
+the next setup only after ``job_done``. Setup beats may have gaps, because
+the descriptor memory's port is shared with the fetch engine. The top keeps
+``blocks`` equal to ``ceil((offset + length) / 8)`` for a fiber it reads, and
+the lane counts blocks from ``blocks``. The top addresses block ``b`` of leaf
 ``l`` in job slot ``s`` by reading descriptor row ``64s + 16K + l`` and
 issuing ``{base[47:5] + b, 5'b0}``.
