@@ -25,8 +25,9 @@ module sju_lane_bist (
   logic [6:0]  address;
 
   // The compare is registered, so that only the XOR and OR tree follow the
-  // macro outputs, and the engine takes the mismatch a cycle later. Busy is
-  // left open because the lane reports only done and fail.
+  // macro outputs, and the engine takes the mismatch a cycle later. The engine
+  // starts from bist_select, the registered mbist_en, to keep the port one gate
+  // from a flop. Busy is left open because the lane reports only done and fail.
   /* verilator lint_off PINCONNECTEMPTY */
   sju_mbist_march #(
     .ADDR_WIDTH     (7),
@@ -35,7 +36,7 @@ module sju_lane_bist (
   ) u_march (
     .clk            (clk),
     .rst_n          (rst_n),
-    .start          (mbist_en),
+    .start          (bist_select),
     .busy           (),
     .done           (engine_done),
     .fail           (engine_fail),

@@ -51,6 +51,8 @@ module sju_lane_fetch
   logic [LEAVES-1:0]        slot_release;
   logic [LEAVES-1:0]        final_valid;
   logic [LEAVES-1:0][1:0]   final_slot;
+  logic                     tag_valid;
+  logic                     tag_pop;
   logic [3:0]               tag_leaf;
   logic [1:0]               tag_slot;
   logic                     requests_empty;
@@ -112,7 +114,8 @@ module sju_lane_fetch
     .slot_release (slot_release),
     .final_valid  (final_valid),
     .final_slot   (final_slot),
-    .tag_pop      (rf_valid),
+    .tag_valid    (tag_valid),
+    .tag_pop      (tag_pop),
     .tag_leaf     (tag_leaf),
     .tag_slot     (tag_slot),
     .requests_empty (requests_empty)
@@ -126,8 +129,10 @@ module sju_lane_fetch
     .rf_data       (rf_data),
     .rf_error      (rf_error),
     .rf_credit     (rf_credit),
+    .tag_valid     (tag_valid),
     .tag_leaf      (tag_leaf),
     .tag_slot      (tag_slot),
+    .tag_pop       (tag_pop),
     .leaf_closed   (leaf_closed),
     .read_ended    (read_ended),
     .write_enable  (write_enable),

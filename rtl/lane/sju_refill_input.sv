@@ -1,9 +1,11 @@
 // Refill beats into the prefetch memories.
-// A beat is staged with the tag at the head of the tag FIFO and written into
-// its prefetch slot in two cycles, words 0 to 3 first and 4 to 7 second, and
-// the slot is reported full after the second. An error beat is not written and
-// marks its slot as the end of its fiber. Later beats of that leaf, and beats
-// of a leaf whose fiber has ended, are dropped by not reporting them.
+// Each staging entry takes the tag of its next beat from the tag FIFO as soon
+// as it is free, so an arriving beat only sets its entry valid and no
+// bookkeeping hangs on rf_valid. A staged beat is written into its prefetch
+// slot in two cycles, words 0 to 3 first and 4 to 7 second, and the slot is
+// reported full after the second. An error beat is not written and marks its
+// slot as the end of its fiber. Later beats of that leaf, and beats of a leaf
+// whose fiber has ended, are dropped by not reporting them.
 module sju_refill_input
   import sju_pkg::*;
 (
@@ -16,8 +18,10 @@ module sju_refill_input
   input  logic                 rf_error,
   output logic                 rf_credit,
 
+  input  logic                 tag_valid,
   input  logic [3:0]           tag_leaf,
   input  logic [1:0]           tag_slot,
+  output logic                 tag_pop,
   input  logic [LEAVES-1:0]    leaf_closed,
   output logic [LEAVES-1:0]    read_ended,
 
@@ -39,11 +43,14 @@ module sju_refill_input
 
   // staging entries
   logic [ENTRIES-1:0]          entry_valid;
+  logic [ENTRIES-1:0]          entry_tagged;
+  logic [ENTRIES-1:0]          entry_open;
   logic [3:0]                  entry_leaf [ENTRIES];
   logic [1:0]                  entry_slot [ENTRIES];
   logic                        entry_error [ENTRIES];
   logic [RF_WIDTH-1:0]         entry_data [ENTRIES];
   logic                        write_pointer;
+  logic                        tag_pointer;
   logic                        read_pointer;
   logic                        second_half;
 
@@ -58,7 +65,45 @@ module sju_refill_input
   logic                        head_fault;
   logic                        head_done;
 
-  // staging
+  // Tags. Beats and tags both take the entries in turn, so beat k lands in
+  // the entry that took tag k. An entry is tagged again in the cycle its beat
+  // finishes, and a beat needs a returned credit to follow, so every beat
+  // finds its tag in place.
+  assign tag_pop = tag_valid && (!entry_tagged[tag_pointer] || (head_done && (read_pointer == tag_pointer)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_pointer <= 1'b0;
+    end else if (tag_pop) begin
+      tag_pointer <= !tag_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!rst_n) begin
+        entry_tagged[entry] <= 1'b0;
+      end else if (tag_pop && (tag_pointer == 1'(entry))) begin
+        entry_tagged[entry] <= 1'b1;
+      end else if (head_done && (read_pointer == 1'(entry))) begin
+        entry_tagged[entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (tag_pop && (tag_pointer == 1'(entry))) begin
+        entry_leaf[entry] <= tag_leaf;
+        entry_slot[entry] <= tag_slot;
+      end
+    end
+  end
+
+  // Beats. The refill port arrives late in the cycle, so rf_valid and rf_data
+  // go straight into these registers and drive nothing else. The empty entry
+  // at the write pointer loads rf_data in every cycle and keeps it once valid
+  // is set, so rf_valid drives three flip-flops instead of every data enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
@@ -67,11 +112,15 @@ module sju_refill_input
     end
   end
 
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_open[entry] = (write_pointer == 1'(entry)) && !entry_valid[entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (rf_valid && (write_pointer == 1'(entry))) begin
-        entry_leaf[entry] <= tag_leaf;
-        entry_slot[entry] <= tag_slot;
+      if (entry_open[entry]) begin
         entry_error[entry] <= rf_error;
         entry_data[entry] <= rf_data;
       end
@@ -87,6 +136,13 @@ module sju_refill_input
       end else if (head_done && (read_pointer == 1'(entry))) begin
         entry_valid[entry] <= 1'b0;
       end
+    end
+  end
+
+  // a beat lands in a tagged, empty entry
+  always @(posedge clk) begin
+    if (rst_n && rf_valid) begin
+      assert (entry_tagged[write_pointer] && !entry_valid[write_pointer]);
     end
   end
 
@@ -146,6 +202,7 @@ module sju_refill_input
     end
   end
 
-  assign input_empty = (entry_valid == '0);
+  // A tagged entry waits for a block in flight.
+  assign input_empty = (entry_tagged == '0);
 
 endmodule

@@ -3,8 +3,8 @@
 // remain and no error has ended it. One leaf a cycle is picked round robin
 // while a request credit is left, and its request is registered in the next
 // cycle. Beats come back in request order, so a tag FIFO of leaf numbers tells
-// which leaf each beat belongs to, and a count of returned beats per leaf gives
-// the slot, because a leaf fills its four slots in turn.
+// which leaf each beat belongs to, and a count of tags handed out per leaf
+// gives the slot, because a leaf fills its four slots in turn.
 module sju_refill_requests
   import sju_pkg::*;
 (
@@ -27,6 +27,7 @@ module sju_refill_requests
   output logic [LEAVES-1:0]                 final_valid,
   output logic [LEAVES-1:0][1:0]            final_slot,
 
+  output logic                              tag_valid,
   input  logic                              tag_pop,
   output logic [3:0]                        tag_leaf,
   output logic [1:0]                        tag_slot,
@@ -200,10 +201,11 @@ module sju_refill_requests
     end
   end
 
+  assign tag_valid = (tag_write_pointer != tag_read_pointer);
   assign tag_leaf = tag_memory[tag_read_pointer[TAG_POINTER_WIDTH-2:0]];
-  assign requests_empty = (tag_write_pointer == tag_read_pointer) && !issue;
+  assign requests_empty = !tag_valid && !issue;
 
-  // slot of the next beat of each leaf
+  // slot of the next tag of each leaf
   always_ff @(posedge clk) begin
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       if (!rst_n || job_clear) begin
