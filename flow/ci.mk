@@ -1,0 +1,37 @@
+# Continuous integration: make ci, included by the Makefile
+
+CI_DIR := build/ci
+CI_BENCH := --only lock,design,bench
+CI_BAD_FLOORPLAN := tests/cases/floorplan_bad_lane.def
+
+# ci_step NAME,COMMAND: one step, its output in its own log, its outcome in the results
+define ci_step
+@start=$$(date +%s); \
+  if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; tail -40 $(CI_DIR)/$(1).log; fi; \
+  echo "$$result $(1) ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_DIR)/results
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
+
+	$(call ci_step,bench_sju,signoff run signoff/sju.toml $(CI_BENCH))
+	$(call ci_step,bench_sju_lane,signoff run signoff/sju_lane.toml $(CI_BENCH))
+
+	$(call ci_step,place_sju_lane,$(MAKE) --no-print-directory place-lane)
+	$(call ci_step,early_sju_lane,signoff run signoff/sju_lane.toml --early $(LANE)/5_place.odb)
+	$(call ci_step,floorplan_sju_lane,$(OPENROAD_PYTHON) scripts/check_floorplan.py sju_lane $(LANE)/5_place.odb)
+
+	$(call ci_step,synth_sju,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,early_sju,signoff run signoff/sju.toml --early $(TOP)/1_synth.v)
+
+# The floorplan check must reject a lane with a turned macro and a join pin on the north
+# edge: it exits 1, not by a crash, and names both faults.
+	$(call ci_step,floorplan_rejects_bad_lane, \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py sju_lane $(CI_BAD_FLOORPLAN) > $(CI_DIR)/floorplan_bad.out 2>&1; \
+	  status=$$?; cat $(CI_DIR)/floorplan_bad.out; test $$status -eq 1 && \
+	  grep -q '^FAIL macro_orientation: .*u_rf_a.u_macro R90' $(CI_DIR)/floorplan_bad.out && \
+	  grep -q '^FAIL pin_sides: .*join_valid on north' $(CI_DIR)/floorplan_bad.out)
+
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
+	  echo; cat $(CI_DIR)/results; echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,66 @@
+"""Small PNG of a placed level: lanes, memories, cells and pins, drawn from the database.
+
+Usage: openroad -python -exit flow/layout_image.py DATABASE PNG WIDTH_PIXELS
+"""
+
+import struct
+import sys
+import zlib
+
+from openroad import Design, Tech
+
+COLOURS = {"background": (255, 255, 255), "cells": (150, 150, 150), "taps": (200, 200, 200),
+           "memories": (48, 100, 180), "lanes": (232, 216, 176), "lane_edges": (128, 96, 32),
+           "pins": (210, 110, 20)}
+
+tech = Tech()
+design = Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+die = block.getDieArea()
+width = int(sys.argv[3])
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
+pixels = [[COLOURS["background"]] * width for _ in range(height)]
+
+
+def fill(box, colour, frame=None):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = max(0, int((box.yMin() - die.yMin()) * scale))
+    y1 = min(height - 1, int((box.yMax() - die.yMin()) * scale))
+    for y in range(y0, y1 + 1):
+        row = pixels[height - 1 - y]
+        for x in range(x0, x1 + 1):
+            edge = frame and (x in (x0, x1) or y in (y0, y1))
+            row[x] = frame if edge else colour
+
+
+# Blocks first, cells over the rows, pins last
+instances = list(block.getInsts())
+for inst in instances:
+    master = inst.getMaster()
+    if master.getName() == "sju_lane":
+        fill(inst.getBBox(), COLOURS["lanes"], COLOURS["lane_edges"])
+    elif master.isBlock():
+        fill(inst.getBBox(), COLOURS["memories"])
+for inst in instances:
+    master = inst.getMaster()
+    if not master.isBlock():
+        kind = "taps" if master.getName().startswith("TAPCELL") else "cells"
+        fill(inst.getBBox(), COLOURS[kind])
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            fill(box, COLOURS["pins"])
+
+raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+chunk = lambda kind, data: struct.pack(">I", len(data)) + kind + data + \
+    struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+with open(sys.argv[2], "wb") as handle:
+    handle.write(b"\x89PNG\r\n\x1a\n")
+    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    handle.write(chunk(b"IEND", b""))
