@@ -119,7 +119,46 @@ Units and sizes
      - 1,500
 
 A lane is planned at 26,000 cells with ``LEAF_DEPTH`` 4 and the top at 16,000
-cells of its own, about 120,000 placed cells in all. ``LEAF_DEPTH`` is 4 or
+cells of its own, about 120,000 placed cells in all.
+
+.. list-table:: Cells at the first synthesis (run r1, ``LEAF_DEPTH`` 4, before scan)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Planned
+   * - leaf heads
+     - 11,868
+     - 7,000
+   * - tree
+     - 7,782
+     - 5,500
+   * - refill requests
+     - 5,687
+     - 1,500
+   * - prefetch
+     - 3,108
+     - 1,500
+   * - group stage
+     - 3,117
+     - 4,000
+   * - refill input
+     - 2,754
+     - 2,000
+   * - output buffer, control, BIST
+     - 4,086
+     - 3,000
+   * - lane
+     - 38,572
+     - 26,000
+   * - top, own cells
+     - 18,386
+     - 16,000
+
+The lane came out 48% over its plan at the smallest allowed depth, so
+``LEAF_DEPTH`` stays at 4. Most of the excess is enabled flip-flops: ASAP7
+has no 2:1 multiplexer cell, so each register with an enable and no clock gate
+costs about three cells. A lane has 6,601 flip-flops and the top 3,341. ``LEAF_DEPTH`` is 4 or
 5. Depth 3 and below cannot sustain one coordinate a cycle from one leaf: a
 read decided in cycle 0 is visible to the tree in cycle 2, and each read
 brings two coordinates, so a leaf needs two entries in flight and two on hand.
@@ -277,27 +316,35 @@ because its fins and gates would then run across their permitted directions.
 Floorplan
 ---------
 
-The die is a 2.5:1 rectangle, first sized at 390 by 156 um. The four lanes
-stand in a row along the south edge, lanes 0 and 1 west of a central column
-and lanes 2 and 3 east of it, unmirrored. Each lane is 65 by 130 um, with its
-wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
-north edge. A south channel of at most 12 um runs between the lanes and the
-die edge, and a north channel of at most 12 um carries job setup, requests,
-BIST and scan to the column. Gaps between lanes and the column are at most
-12 um. The height adds up to 130 + 12 + 12 = 154 um of the 156.
+The die is a 2.5:1 rectangle. It was first sized at 390 by 156 um for lanes
+of 65 by 130 um. The first synthesis gave lanes of about 38,600 cells and
+5,400 um2 after scan replacement, 45% over the plan (see Units and sizes), so
+at the 54% utilization target each lane is now 77.3 by 152.3 um and the die
+440.1 by 176.0 um. The outline is fixed at RTL freeze.
 
-The central column is about 100 um wide. From south to north it holds the AXI
-R and AR registers next to their pins, the four return-buffer memories in two
-columns of two with their pins facing a central spine, then the fetch engine,
-the descriptor queue, the registers and the test controller. The descriptor
-memory stands upright beside the return-buffer stack, since it may not be
-turned. The two return-buffer columns are 2 x 33.25 um wide and 2 x 46.8 um
-tall, and the upright descriptor memory adds 16.72 um of width and 84 um of
-height beside them. The west refill bus leaves the spine for lanes 0 and 1
-and the east one for lanes 2 and 3, each 256 data bits on M4 and M6 in the
-south channel, with pipeline registers where distance calls for them. Each
-join stream drops straight from its lane to its pins on M5 and M7, crossing
-the refill bus.
+The four lanes stand in a row along the south edge, lanes 0 and 1 west of a
+central column and lanes 2 and 3 east of it, unmirrored. Each lane has its
+wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
+north edge. A south channel of 11.9 um runs between the lanes and the die
+edge, and a north channel of 11.9 um carries job setup, requests, BIST and
+scan to the column. The gaps between lanes, and between lanes and the column,
+are 4.3 to 9.2 um. The height adds up to 152.3 + 2 x 11.9 = 176.0 um.
+
+The central column is 119.7 um wide. The AXI R and AR registers sit at the
+south edge next to their pins. Above them, from y = 11.9 to 105.5 um, the four
+return-buffer memories stand in two columns of two around a 12 um spine. The
+west column is mirrored (MY), so both columns face their pins, which the kit
+puts on one edge, toward the spine. The descriptor memory may not be turned,
+and upright (16.7 by 84 um) it does not fit above the return buffers: that
+stack would need about 195 um of height. It stands instead east of the
+return-buffer stack at the column's north end, R0 at x = 254.0 um and y =
+89.6 um, with its pins toward a 6 um logic channel. The fetch engine,
+descriptor queue, registers and test controller fill the rest of the column.
+
+The west refill bus leaves the spine for lanes 0 and 1 and the east one for
+lanes 2 and 3, each 256 data bits in the south channel with two pipeline
+registers. Each join stream drops straight from its lane to its pins, which
+stand right under the lane's own ``join_`` pins.
 
 .. list-table:: South-edge pins, west to east
    :header-rows: 1
@@ -317,13 +364,13 @@ the refill bus.
    * - ``join2_*``, ``join3_*``
      - 306 each
 
-This is the combine unit's frozen order. The 1,774 south pins fit the 390 um
-edge at a pitch of 0.22 um, four to five M5 tracks. Clocks, resets, ``irq``,
+This is the combine unit's frozen order. The 1,774 south pins fit the 440 um
+edge with room to spare on M5, whose pitch is 48 nm. Clocks, resets, ``irq``,
 test and scan pins go on the north edge. A lane's south edge carries 565 pins
-in 65 um, on M3 and M5, and its north edge about 340.
+in 77 um and its north edge 337, all on M5.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
-The south channel holds 250 M4 and 187 M6 tracks in 12 um, enough for the
+The south channel holds 247 M4 and 185 M6 tracks in 11.9 um, enough for the
 259 wires of a refill bus with the power straps taken out.
 
 Power
@@ -339,8 +386,8 @@ its area and should drop about 0.2%.
 The bumps form an array at 50 um pitch in x and y, VDD and VSS alternating in
 a checkerboard, so each rail's nearest bumps are 71 um apart. The array is
 centred on the die and holds only sites whose 25 um pad lies wholly on it. On
-the 390 by 156 um die that is 8 by 3 sites, at x = 20 to 370 um and y = 28,
-78 and 128 um, 12 per rail. Each bump is modelled as the points of the M9
+the first 390 by 156 um outline that was 8 by 3 sites, 12 per rail. On the
+440.1 by 176.0 um die it is 9 by 4 sites, 18 per rail. Each bump is modelled as the points of the M9
 straps under its pad. The top's grid runs M7 to M9 over everything, with M5
 straps over its macros, whose supply pins are M4 bars. A lane's grid ends on
 M6 straps, which are its supply pins.
