@@ -20,3 +20,33 @@ record beside this file.
      - Overflow
      - DRC
      - Area (um2)
+   * - r1
+     - eea59ae
+     - sju_lane
+     - placement
+     - +69.8
+     - 0
+     - +25.6
+     - -
+     - -
+     - 5,448.7
+   * - r1
+     - eea59ae
+     - sju
+     - placement
+     - +42.9
+     - 0
+     - +9.8
+     - -
+     - -
+     - 2,881.8
+   * - b1
+     - ce79ed7
+     - both
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -386,11 +386,12 @@ def check_settings(report, flow, level):
 
     script = os.path.join(flow, "floorplan_lane.py" if level == "sju_lane" else "floorplan_top.py")
     text = open(script).read() if os.path.exists(script) else ""
-    setting = "HALO" if level == "sju_lane" else "MACRO_CLEARANCE"
-    halo = re.search(rf"^{setting}\s*=\s*([\d.]+)", text, re.M)
-    report.check("keep_out_setting", bool(halo) and float(halo.group(1)) >= KEEP_OUT_UM,
-                 f"{setting} in {os.path.basename(script)} is {halo.group(1) if halo else 'missing'}, "
-                 f"at least {KEEP_OUT_UM} um")
+    # The lane's keep-out around its memories is the row cut of tapcell, checked below.
+    if level == "sju":
+        halo = re.search(r"^MACRO_CLEARANCE\s*=\s*([\d.]+)", text, re.M)
+        report.check("keep_out_setting", bool(halo) and float(halo.group(1)) >= KEEP_OUT_UM,
+                     f"MACRO_CLEARANCE in {os.path.basename(script)} is {halo.group(1) if halo else 'missing'}, "
+                     f"at least {KEEP_OUT_UM} um")
     taps = []
     for path in sorted(glob.glob(os.path.join(flow, "*.tcl"))):
         taps += [t for c, t in tcl_commands(path, "tapcell") if applies(c, level)]
