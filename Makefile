@@ -17,10 +17,16 @@ TOP_SDC  ?= constraints/sju_func.sdc
 LANE_SDC_FILES := $(LANE_SDC) $(wildcard constraints/sju_lane_common.sdc)
 TOP_SDC_FILES  := $(TOP_SDC) $(wildcard constraints/sju_common.sdc)
 
+# Scan replacement: the lane's enable is its port. At the top the enable is found from the
+# lanes' pins, and the test controller's group gates and sequencer stay on the port clocks.
+LANE_SCAN := SCAN_ENABLE=scan_en
+TOP_SCAN  := SCAN_SKIP_CLOCK_PORTS="clk lite_clk" SCAN_GROUP_GATES="u_test_ctrl.*"
+
 LANE_VIEWS := $(LANE)/sju_lane.lef $(foreach c,SS TT FF,$(LANE)/sju_lane_$(c).lib)
+IMAGE      := $(dir $(TOP))sju_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: all lane top clean
+.PHONY: all lane top clean FORCE
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane abstract-lane
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top image
 
@@ -41,7 +47,7 @@ floorplan-top:  $(TOP)/2_floorplan.odb
 pdn-top:        $(TOP)/3_pdn.odb
 scan-top:       $(TOP)/4_scan.odb
 place-top:      $(TOP)/5_place.odb
-image:          build/sju_placed.png
+image:          $(IMAGE)
 
 # run LOG,COMMAND: a stage's output goes to its log, and a failure shows the log's end
 define run
@@ -51,77 +57,127 @@ define run
 	  echo "$(basename $(notdir $(1))) $$(( $$(date +%s) - start )) s" | tee -a $(dir $(1))runtime.txt
 endef
 
+# Content stamps
+# The checkout is laid anew with fresh dates while build/ survives, so a stage depends on
+# a stamp, which holds the hash of the stage's files in the checkout and its settings.
+# The stamp is rewritten only when that text changes, so a fresh checkout with unchanged
+# files rebuilds nothing. Outputs of earlier stages stay in build/ and count by date.
+TOOL_VERSIONS := $(shell yosys -V) OpenROAD $(shell openroad -version)
+
+# stamp FILE,INPUTS,VARIABLES: hashes of INPUTS, then each variable's name and value.
+# The lines run under make -n too, so that it lists only the stages that would run. A dry
+# run with other settings records them, so the stage runs once more afterwards.
+define stamp
+	+@mkdir -p $(dir $(1))
+	+@{ sha256sum $(2) && printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))') 'tools=$(TOOL_VERSIONS)'; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_VARIABLES     := LIB_FILES_SS MACRO_LIBS DFF_LIB_FILE DONT_USE_CELLS TIEHI_CELL TIELO_CELL \
+  BUFFER_CELL ABC_DRIVER_CELL ABC_LOAD_FF WRAPPER_CELLS CLOCK_PERIOD_PS SYNTH_UNIT_DEPTH \
+  CLOCK_GATE_MIN_FLOPS
+FLOORPLAN_VARIABLES := TECH_LEF CELL_LEFS MACRO_LEFS TAP_CELL SITE
+PLACE_VARIABLES     := LIB_FILES_SS MACRO_LIBS DONT_USE_CELLS TIEHI_CELL TIELO_CELL
+VIEW_VARIABLES      := LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF MACRO_LIBS
+FLOORPLAN_SCRIPTS   := flow/floorplan.tcl flow/floorplan_finish.tcl flow/pins.py
+PLACE_SCRIPTS       := flow/place.tcl flow/place_report.tcl flow/load.tcl
+
+FORCE:
+
+$(LANE)/stamps/1_synth: FORCE
+	$(call stamp,$@,$(LANE_SOURCES) $(wildcard flow/yosys/*),$(SYNTH_VARIABLES))
+$(LANE)/stamps/2_floorplan: FORCE
+	$(call stamp,$@,$(FLOORPLAN_SCRIPTS) flow/floorplan_lane.py,$(FLOORPLAN_VARIABLES))
+$(LANE)/stamps/3_pdn: FORCE
+	$(call stamp,$@,flow/pdn_lane.tcl,)
+$(LANE)/stamps/4_scan: FORCE
+	$(call stamp,$@,flow/scan_replace.py,LANE_SCAN)
+$(LANE)/stamps/5_place: FORCE
+	$(call stamp,$@,$(PLACE_SCRIPTS) $(LANE_SDC_FILES),$(PLACE_VARIABLES) LANE_SDC LANE_DENSITY)
+$(LANE)/stamps/6_abstract: FORCE
+	$(call stamp,$@,flow/abstract.tcl $(LANE_SDC_FILES),$(VIEW_VARIABLES) LANE_SDC)
+
+$(TOP)/stamps/1_synth: FORCE
+	$(call stamp,$@,$(TOP_SOURCES) $(wildcard flow/yosys/*),$(SYNTH_VARIABLES))
+$(TOP)/stamps/2_floorplan: FORCE
+	$(call stamp,$@,$(FLOORPLAN_SCRIPTS) flow/floorplan_top.py,$(FLOORPLAN_VARIABLES))
+$(TOP)/stamps/3_pdn: FORCE
+	$(call stamp,$@,flow/pdn_top.tcl,)
+$(TOP)/stamps/4_scan: FORCE
+	$(call stamp,$@,flow/scan_replace.py,TOP_SCAN)
+$(TOP)/stamps/5_place: FORCE
+	$(call stamp,$@,$(PLACE_SCRIPTS) $(TOP_SDC_FILES),$(PLACE_VARIABLES) TOP_SDC TOP_DENSITY)
+$(TOP)/stamps/image: FORCE
+	$(call stamp,$@,flow/layout_image.py,)
+
 # Lane
 
-$(LANE)/1_synth.v: $(LANE_SOURCES) $(wildcard flow/yosys/*) flow/config.mk
+$(LANE)/1_synth.v: $(LANE)/stamps/1_synth
 	$(call run,$(LANE)/logs/1_synth.log, \
 	  LEVEL_DIR=$(LANE) SYNTH_TOP=sju_lane SYNTH_FILES="$(LANE_SOURCES)" SYNTH_BLACKBOXES="" \
 	  LIB_FILES="$(LIB_FILES_SS)" yosys -c flow/yosys/synth.tcl)
 
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v flow/floorplan.tcl flow/floorplan_lane.py flow/floorplan_finish.tcl
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v $(LANE)/stamps/2_floorplan
 	$(call run,$(LANE)/logs/2_floorplan.log, \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) $(OPENROAD) flow/floorplan.tcl && \
 	  LEVEL_DIR=$(LANE) $(OPENROAD_PYTHON) flow/floorplan_lane.py && \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) $(OPENROAD) flow/floorplan_finish.tcl)
 
-$(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/pdn_lane.tcl
+$(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb $(LANE)/stamps/3_pdn
 	$(call run,$(LANE)/logs/3_pdn.log, \
 	  LEVEL_DIR=$(LANE) $(OPENROAD) flow/pdn_lane.tcl)
 
-$(LANE)/4_scan.odb: $(LANE)/3_pdn.odb flow/scan_replace.py
+$(LANE)/4_scan.odb: $(LANE)/3_pdn.odb $(LANE)/stamps/4_scan
 	$(call run,$(LANE)/logs/4_scan.log, \
-	  LEVEL_DIR=$(LANE) SCAN_ENABLE=scan_en $(OPENROAD_PYTHON) flow/scan_replace.py)
+	  LEVEL_DIR=$(LANE) $(LANE_SCAN) $(OPENROAD_PYTHON) flow/scan_replace.py)
 
-$(LANE)/5_place.odb: $(LANE)/4_scan.odb flow/place.tcl flow/place_report.tcl flow/load.tcl \
-    $(LANE_SDC_FILES)
+$(LANE)/5_place.odb: $(LANE)/4_scan.odb $(LANE)/stamps/5_place
 	$(call run,$(LANE)/logs/5_place.log, \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) PLACE_DENSITY=$(LANE_DENSITY) \
 	    $(OPENROAD) flow/place.tcl && \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/place_report.tcl)
 
 # One session a corner, so that each view carries its own corner's delays
-$(LANE)/sju_lane.lef: $(LANE)/5_place.odb flow/abstract.tcl
+$(LANE)/sju_lane.lef: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract
 	$(call run,$(LANE)/logs/6_abstract_lef.log, \
 	  LEVEL_DIR=$(LANE) VIEW=lef $(OPENROAD) flow/abstract.tcl)
 
-$(LANE)/sju_lane_%.lib: $(LANE)/5_place.odb flow/abstract.tcl $(LANE_SDC_FILES)
+$(LANE)/sju_lane_%.lib: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract
 	$(call run,$(LANE)/logs/6_abstract_$*.log, \
 	  LEVEL_DIR=$(LANE) VIEW=lib CORNER=$* SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/abstract.tcl)
 
 # Top
 
-$(TOP)/1_synth.v: $(TOP_SOURCES) $(wildcard flow/yosys/*) flow/config.mk
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	$(call run,$(TOP)/logs/1_synth.log, \
 	  LEVEL_DIR=$(TOP) SYNTH_TOP=sju SYNTH_FILES="$(TOP_SOURCES)" SYNTH_BLACKBOXES=sju_lane \
 	  LIB_FILES="$(LIB_FILES_SS)" yosys -c flow/yosys/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE)/sju_lane.lef flow/floorplan.tcl flow/floorplan_top.py \
-    flow/floorplan_finish.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE)/sju_lane.lef $(TOP)/stamps/2_floorplan
 	$(call run,$(TOP)/logs/2_floorplan.log, \
 	  LEVEL=sju LEVEL_DIR=$(TOP) LANE_LEF=$(LANE)/sju_lane.lef $(OPENROAD) flow/floorplan.tcl && \
 	  LEVEL_DIR=$(TOP) $(OPENROAD_PYTHON) flow/floorplan_top.py && \
 	  LEVEL=sju LEVEL_DIR=$(TOP) $(OPENROAD) flow/floorplan_finish.tcl)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/3_pdn
 	$(call run,$(TOP)/logs/3_pdn.log, \
 	  LEVEL_DIR=$(TOP) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/scan_replace.py
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/stamps/4_scan
 	$(call run,$(TOP)/logs/4_scan.log, \
-	  LEVEL_DIR=$(TOP) SCAN_SKIP_CLOCK_PORTS="clk lite_clk" $(OPENROAD_PYTHON) flow/scan_replace.py)
+	  LEVEL_DIR=$(TOP) $(TOP_SCAN) $(OPENROAD_PYTHON) flow/scan_replace.py)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(LANE)/sju_lane_SS.lib flow/place.tcl flow/place_report.tcl flow/load.tcl \
-    $(TOP_SDC_FILES)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(LANE)/sju_lane_SS.lib $(TOP)/stamps/5_place
 	$(call run,$(TOP)/logs/5_place.log, \
 	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE)/sju_lane_SS.lib PLACE_DENSITY=$(TOP_DENSITY) \
 	    $(OPENROAD) flow/place.tcl && \
 	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE)/sju_lane_SS.lib $(OPENROAD) flow/place_report.tcl)
 
-build/sju_placed.png: $(TOP)/5_place.odb flow/layout_image.py
+$(IMAGE): $(TOP)/5_place.odb $(TOP)/stamps/image
 	$(call run,$(TOP)/logs/image.log, \
 	  $(OPENROAD_PYTHON) flow/layout_image.py $(TOP)/5_place.odb $@ 800)
 
 clean:
-	rm -rf $(LANE) $(TOP) build/sju_placed.png
+	rm -rf $(LANE) $(TOP) $(IMAGE)
 
 include flow/ci.mk

@@ -46,6 +46,8 @@ export WRAPPER_CELLS := sju_clock_gate sju_clock_mux sju_lockup
 
 export CLOCK_PERIOD_PS     := 1000
 export SYNTH_UNIT_DEPTH := 2
+# An enable shared by fewer flip-flops keeps its feedback muxes
+export CLOCK_GATE_MIN_FLOPS := 8
 
 # Sources
 PKG_FILES    := rtl/common/sju_pkg.sv

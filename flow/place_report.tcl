@@ -16,6 +16,23 @@ puts $handle "corner: slow (SS, 0.63 V, 100 C), placement parasitics, ideal cloc
 puts $handle [format "setup WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $handle [format "setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $handle [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# The clock gates' enable checks are setup and hold checks at the gate's clock pin, so
+# they are in the figures above; their own worst slack shows that they are timed.
+set gate_enables [get_pins -quiet */ENA]
+foreach {check delay} {setup max hold min} {
+  set slack {}
+  if {[llength $gate_enables]} {
+    set gate_paths [find_timing_paths -to $gate_enables -path_delay $delay -group_path_count 1]
+    if {[llength $gate_paths]} {
+      set slack [format "%.1f ps" [expr {1e12 * [[lindex $gate_paths 0] slack]}]]
+    }
+  }
+  if {$slack eq ""} {
+    set slack "no timed path"
+  }
+  puts $handle "clock gate enables ([llength $gate_enables]), $check WNS $slack"
+}
 puts $handle "\nworst endpoints: slack (ps), start, end, cells on the path with its registers, data arrival (ps)"
 set rows {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {

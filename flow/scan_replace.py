@@ -1,12 +1,14 @@
 """Scan replacement: every DFFHQN becomes the SDFH of the same drive and Vt.
 
 Synchronizer stages and the flip-flops on an ungated port clock (the test sequencer)
-stay plain. Clock gates and scan flip-flops get the scan enable on SE, except the group
-clock gates on a port clock, whose gating makes the shift clocks. Until the chains
-are stitched after placement, each SI is tied to its own flip-flop's QN, which is a
-one-flop chain and needs no tie cell.
+stay plain. Clock gates and scan flip-flops get the scan enable on SE, so that every
+inferred gate passes the clock in shift, except the group clock gates on a port clock,
+whose gating makes the shift clocks. Until the chains are stitched after placement,
+each SI is tied to its own flip-flop's QN, which is a one-flop chain and needs no tie
+cell.
 """
 
+import fnmatch
 import os
 
 import odb
@@ -39,15 +41,20 @@ print(f"scan enable net {enable.getName()}")
 ungated_ports = os.environ.get("SCAN_SKIP_CLOCK_PORTS", "").split()
 ungated_nets = {block.findBTerm(port).getNet().getName() for port in ungated_ports
                 if block.findBTerm(port)}
+group_pattern = os.environ.get("SCAN_GROUP_GATES", "")
 
-replaced, kept_sync, kept_ungated, group_gates = 0, [], [], []
+replaced, kept_sync, kept_ungated, group_gates, enabled_gates = 0, [], [], [], []
 for inst in list(block.getInsts()):
     master = inst.getMaster()
     name = master.getName()
     clock_net = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") else None
     on_port_clock = clock_net is not None and clock_net.getName() in ungated_nets
     if name.startswith("ICG"):
-        # The group gates on the port clock make the shift clocks, so SE stays as drawn.
+        # The group gates make the shift clocks from the port clock, so their SE stays low:
+        # driven, it would open them in shift. Every other gate sits behind one of them.
+        if fnmatch.fnmatchcase(inst.getName(), group_pattern) != on_port_clock:
+            raise RuntimeError(f"clock gate {inst.getName()} is {'' if on_port_clock else 'not '}"
+                               f"on a port clock, expected group gates {group_pattern!r} there")
         if on_port_clock:
             group_gates.append(inst.getName())
             continue
@@ -55,6 +62,7 @@ for inst in list(block.getInsts()):
         if se.getNet() is not None:
             se.disconnect()
         se.connect(enable)
+        enabled_gates.append(inst)
         continue
     if not name.startswith("DFFHQN"):
         continue
@@ -92,6 +100,16 @@ for inst in list(block.getInsts()):
             odb.dbNet.destroy(outputs[0].getNet())
             odb.dbInst.destroy(inst)
 
+# Every other gate must pass the clock in shift, so its SE is on the scan enable.
+gated_flops = 0
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("ICG") and inst.getName() not in group_gates:
+        if inst.findITerm("SE").getNet() != enable:
+            raise RuntimeError(f"clock gate {inst.getName()} has SE off the scan enable")
+for gate in enabled_gates:
+    gated_flops += sum(1 for iterm in gate.findITerm("GCLK").getNet().getITerms()
+                       if iterm.getMTerm().getName() == "CLK" and iterm.getInst().getMaster().getName().startswith("SDF"))
+
 design.evalTclString("global_connect")
 design.writeDb(f"{level_dir}/4_scan.odb")
 
@@ -101,6 +119,8 @@ with open(f"{level_dir}/reports/scan.txt", "w") as handle:
     handle.write(f"scan flip-flops: {replaced}\n")
     handle.write(f"kept, synchronizer stages: {len(kept_sync)}\n")
     handle.write(f"kept, on an ungated port clock: {len(kept_ungated)}\n")
+    handle.write(f"clock gates, SE on the scan enable: {len(enabled_gates)}\n")
+    handle.write(f"scan flip-flops behind them: {gated_flops}\n")
     handle.write(f"clock gates on a port clock, SE as drawn: {len(group_gates)}\n")
     for instance in kept_sync + kept_ungated + group_gates:
         handle.write(f"  {instance}\n")

@@ -84,6 +84,15 @@ foreach module [split [string trim $synchronizers] "\n"] {
   }
 }
 
+# Clock gates
+# Flip-flops that share an enable get an ICG in place of their feedback muxes, about three
+# cells a flop here. Small groups keep their muxes, because each gate is a branch that the
+# clock tree must balance and its enable must arrive ahead of the flops' clock. The test
+# enable is tied low here and scan replacement connects it. Yosys leaves alone flops whose
+# synchronous reset overrides the enable, since gating would hold off their reset.
+tee -o $reports/synth_clock_gates.log clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
 # Flip-flops without asynchronous reset, mapped to DFFHQN
 dfflegalize -cell {$_DFF_P_} 01
 dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$dont_use_args
@@ -170,6 +179,17 @@ foreach {flavour suffix} {LVT L RVT R SLVT SL} {
   puts $handle [format "%-5s %7d cells %6.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
 }
 puts $handle [format "total %7d cells" $total]
+close $handle
+
+# Inferred clock gates; the wrappers' gates keep their RTL names
+set handle [open $reports/synth_clock_gates.log]
+regexp {Converted (\d+) FFs} [read $handle] - gated
+close $handle
+set gates [split [string trim [tee -q -s result.string select -list t:ICG*]] "\n"]
+set handle [open $reports/synth_clock_gates.txt w]
+puts $handle "inferred clock gates [llength [lsearch -all $gates *clockgate*]]"
+puts $handle "flip-flops gated $gated"
+puts $handle "minimum flip-flops a gate $::env(CLOCK_GATE_MIN_FLOPS)"
 close $handle
 
 write_verilog -noexpr -nohex -nodec $out/1_synth.v
