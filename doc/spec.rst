@@ -121,48 +121,59 @@ Units and sizes
 A lane is planned at 26,000 cells with ``LEAF_DEPTH`` 4 and the top at 16,000
 cells of its own, about 120,000 placed cells in all.
 
-.. list-table:: Cells at the first synthesis (run r1, ``LEAF_DEPTH`` 4, before scan)
+.. list-table:: Cells at synthesis, ``LEAF_DEPTH`` 4, before scan
    :header-rows: 1
 
    * - Unit
-     - Cells
      - Planned
+     - Run r1, no clock gates
+     - Run r2, clock gates
    * - leaf heads
-     - 11,868
      - 7,000
+     - 11,868
+     - 6,697
    * - tree
-     - 7,782
      - 5,500
+     - 7,782
+     - 6,266
    * - refill requests
+     - 1,500
      - 5,687
-     - 1,500
+     - 4,807
    * - prefetch
-     - 3,108
      - 1,500
+     - 3,108
+     - 3,108
    * - group stage
-     - 3,117
      - 4,000
+     - 3,117
+     - 2,742
    * - refill input
-     - 2,754
      - 2,000
+     - 2,754
+     - 1,618
    * - output buffer, control, BIST
-     - 4,086
      - 3,000
+     - 4,086
+     - 2,964
    * - lane
-     - 38,572
      - 26,000
+     - 38,572
+     - 28,411
    * - top, own cells
-     - 18,386
      - 16,000
+     - 18,386
+     - 14,508
 
-The lane came out 48% over its plan at the smallest allowed depth, so
-``LEAF_DEPTH`` stays at 4. Most of the excess is enabled flip-flops: ASAP7
-has no 2:1 multiplexer cell, so each register with an enable and no clock gate
-costs about three cells. A lane has 6,601 flip-flops and the top 3,341. ``LEAF_DEPTH`` is 4 or
-5. Depth 3 and below cannot sustain one coordinate a cycle from one leaf: a
-read decided in cycle 0 is visible to the tree in cycle 2, and each read
-brings two coordinates, so a leaf needs two entries in flight and two on hand.
-About 6,600 flip-flops a lane and 3,400 at the top give some 30,000 scan cells.
+Without clock gates the lane came out 48% over its plan, mostly enabled
+flip-flops: ASAP7 has no 2:1 multiplexer cell, so each register with an
+enable and no clock gate costs about three cells. Synthesis now infers a
+clock gate for every enable shared by eight or more flip-flops (70 gates over
+4,255 of the lane's 6,601 flip-flops, 47 gates over 2,188 of the top's
+3,341), which brings the lane to 9% over its plan at the smallest allowed
+depth, so ``LEAF_DEPTH`` stays at 4. Registers whose synchronous reset
+overrides their enable are not gated by the synthesis tool and keep their
+multiplexers.
 
 Rates and latency
 -----------------
@@ -252,7 +263,10 @@ cycle, which AXI4 asks for, on a path with its own timing bound.
 Scan and capture
 ----------------
 
-Scan is full scan with clock gating. Chains hold at most 240 flip-flops and
+Scan is full scan with clock gating. The clock gates that synthesis infers
+take the internal scan enable on their test enable, so every gated register
+shifts. The five group gates keep their test enable low, because the shift
+clocks are made by their enables. Chains hold at most 240 flip-flops and
 differ in length by at most one. They are stitched by placement, lane
 segments inside each lane and the rest at the top, so each of the 128 chains
 runs from ``scan_in`` through lanes 3, 2, 1 and 0 to the top and ``scan_out``.
@@ -317,10 +331,10 @@ Floorplan
 ---------
 
 The die is a 2.5:1 rectangle. It was first sized at 390 by 156 um for lanes
-of 65 by 130 um. The first synthesis gave lanes of about 38,600 cells and
-5,400 um2 after scan replacement, 45% over the plan (see Units and sizes), so
-at the 54% utilization target each lane is now 77.3 by 152.3 um and the die
-440.1 by 176.0 um. The outline is fixed at RTL freeze.
+of 65 by 130 um. With clock gates a lane has about 4,500 um2 of cells after
+scan replacement, 12% over the plan (see Units and sizes), so at the 54%
+utilization target each lane is 71.3 by 139.9 um and the die 409.1 by
+163.6 um (run r2). The outline is fixed at RTL freeze.
 
 The four lanes stand in a row along the south edge, lanes 0 and 1 west of a
 central column and lanes 2 and 3 east of it, unmirrored. Each lane has its
@@ -328,17 +342,17 @@ wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
 north edge. A south channel of 11.9 um runs between the lanes and the die
 edge, and a north channel of 11.9 um carries job setup, requests, BIST and
 scan to the column. The gaps between lanes, and between lanes and the column,
-are 4.3 to 9.2 um. The height adds up to 152.3 + 2 x 11.9 = 176.0 um.
+are 4.3 to 5.7 um. The height adds up to 139.9 + 2 x 11.9 = 163.6 um.
 
-The central column is 119.7 um wide. The AXI R and AR registers sit at the
+The central column is 112.8 um wide. The AXI R and AR registers sit at the
 south edge next to their pins. Above them, from y = 11.9 to 105.5 um, the four
 return-buffer memories stand in two columns of two around a 12 um spine. The
 west column is mirrored (MY), so both columns face their pins, which the kit
 puts on one edge, toward the spine. The descriptor memory may not be turned,
 and upright (16.7 by 84 um) it does not fit above the return buffers: that
 stack would need about 195 um of height. It stands instead east of the
-return-buffer stack at the column's north end, R0 at x = 254.0 um and y =
-89.6 um, with its pins toward a 6 um logic channel. The fetch engine,
+return-buffer stack at the column's north end, R0 at x = 238.5 um and y =
+77.2 um, with its pins toward a 6 um logic channel. The fetch engine,
 descriptor queue, registers and test controller fill the rest of the column.
 
 The west refill bus leaves the spine for lanes 0 and 1 and the east one for
@@ -364,10 +378,10 @@ stand right under the lane's own ``join_`` pins.
    * - ``join2_*``, ``join3_*``
      - 306 each
 
-This is the combine unit's frozen order. The 1,774 south pins fit the 440 um
+This is the combine unit's frozen order. The 1,774 south pins fit the 409 um
 edge with room to spare on M5, whose pitch is 48 nm. Clocks, resets, ``irq``,
 test and scan pins go on the north edge. A lane's south edge carries 565 pins
-in 77 um and its north edge 337, all on M5.
+in 71 um and its north edge 337, all on M5.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 The south channel holds 247 M4 and 185 M6 tracks in 11.9 um, enough for the
@@ -386,8 +400,8 @@ its area and should drop about 0.2%.
 The bumps form an array at 50 um pitch in x and y, VDD and VSS alternating in
 a checkerboard, so each rail's nearest bumps are 71 um apart. The array is
 centred on the die and holds only sites whose 25 um pad lies wholly on it. On
-the first 390 by 156 um outline that was 8 by 3 sites, 12 per rail. On the
-440.1 by 176.0 um die it is 9 by 4 sites, 18 per rail. Each bump is modelled as the points of the M9
+the 409.1 by 163.6 um die that is 8 by 3 sites, 12 per rail, as on the first
+390 by 156 um outline. Each bump is modelled as the points of the M9
 straps under its pad. The top's grid runs M7 to M9 over everything, with M5
 straps over its macros, whose supply pins are M4 bars. A lane's grid ends on
 M6 straps, which are its supply pins.

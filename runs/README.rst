@@ -50,3 +50,23 @@ record beside this file.
      - -
      - -
      - -
+   * - r2
+     - dee0bab
+     - sju_lane
+     - placement
+     - +135.4
+     - 0
+     - +9.6
+     - -
+     - -
+     - 4,521.6
+   * - r2
+     - dee0bab
+     - sju
+     - placement
+     - +98.4
+     - 0
+     - +9.8
+     - -
+     - -
+     - 2,437.9

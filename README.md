@@ -8,33 +8,35 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Placed top level, run r1](runs/img/sju_placed_r1.png)
+![Placed top level, run r2](runs/img/sju_placed_r2.png)
 
-The picture shows the placed top of run r1: the four lanes (tan) along the
+The picture shows the placed top of run r2: the four lanes (tan) along the
 south edge, the return-buffer and descriptor memories (blue) in the central
 column, and the top's own cells (grey) around them.
 
 **Status: not signed off.** The RTL, bench, constraints and flow through
 placement exist at full size for both levels. Clock trees, routing, GDS and
-a whole sign-off run come next. Figures below are from commit `eea59ae`
-(placement, run r1) and commit `ce79ed7` (bench and mutants, run b1) unless
+a whole sign-off run come next. Figures below are from commit `dee0bab`
+(placement, run r2) and commit `ce79ed7` (bench and mutants, run b1) unless
 a row says otherwise.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | lane +69.8 ps, top +42.9 ps at placement, ideal clocks | r1 |
-| Register clock | 500 MHz, synchronous 2:1 | constrained, timed at placement | r1 |
-| Hold | 10 ps uncertainty, WNS >= 0 | lane +25.6 ps, top +9.8 ps at placement, ideal clocks | r1 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | lane +135.4 ps, top +98.4 ps at placement, ideal clocks | r2 |
+| Register clock | 500 MHz, synchronous 2:1 | constrained, timed at placement | r2 |
+| Hold | 10 ps uncertainty, WNS >= 0 | lane +9.6 ps, top +9.8 ps at placement, ideal clocks | r2 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1 |
-| Lane cells | about 26,000 (lock: 52,000) | 38,572 at synthesis, 39,292 placed | r1 |
-| Top's own cells | about 16,000 (lock: 32,000) | 18,386 at synthesis, 24,703 placed | r1 |
-| SLVT share | at most 35% of cells | lane 17.5%, top 16.4% placed | r1 |
-| Lane utilization | 54% | 53.3% | r1 |
-| Outline | 2.5:1 | 440.1 x 176.0 um (2.5:1) | r1 |
-| Top channels | at most 12 um | 11.9 um channels, gaps 1.2 to 9.2 um | r1 |
-| Macro orientation | R0, R180, MX, MY | all R0 or MY | r1 |
+| Lane cells | about 26,000 (lock: 52,000) | 28,411 at synthesis, 29,423 placed | r2 |
+| Top's own cells | about 16,000 (lock: 32,000) | 14,508 at synthesis, 19,215 placed | r2 |
+| Placed cells, whole unit | about 120,000 | 136,907 | r2 |
+| SLVT share | at most 35% of cells | lane 17.6%, top 12.7% placed | r2 |
+| Lane utilization | 54% | 53.4% | r2 |
+| Outline | 2.5:1 | 409.1 x 163.6 um (2.5:1) | r2 |
+| Top channels | at most 12 um | 11.9 um channels, gaps 1.2 to 5.7 um | r2 |
+| Macro orientation | R0, R180, MX, MY | all R0 or MY | r2 |
+| Clock gating | full scan with clock gating | 70 gates over 4,255 of 6,601 lane flip-flops, 47 over 2,188 of 3,341 at the top | r2 |
 | Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
 | Static IR drop | 3% at 1.25 x peak, 2.0% top and 0.4% lane | not measured | |
 | Mutants | 85% of 30, 70% of 20 control | met at both levels, 7 survivors | b1 |
@@ -52,15 +54,15 @@ a row says otherwise.
 | Flow through placement at both levels, CI | closed |
 | Second review's cases (header beat, capture pulse, `job_done` after outstanding reads, upright macros, `LEAF_DEPTH` 4 or 5) | in the specification and RTL; load-capture-unload simulation open |
 | Scan chains, clock trees, routing, GDS, whole sign-off runs, IR | open |
-| Clock gating beyond the five group gates | open, see below |
+| Clock gates inferred at both levels, stages rebuilt by content | closed |
 
 ## Open items and known weaknesses
 
-- No clock gate is inferred in the lanes or the top yet, so full scan with
-  clock gating is not met. Each enabled register costs a feedback
-  multiplexer, which is most of the lane's 48% excess over its planned cells.
-- The lane and the die are larger than planned (see the targets above), so the
-  outline grew from the planned 390 x 156 um to 440.1 x 176.0 um.
+- The lane is 9% over its planned cells and the die grew from the planned
+  390 x 156 um to 409.1 x 163.6 um. Registers whose synchronous reset
+  overrides their enable are not gated by the synthesis tool.
+- One placement buffer at the top drives a pin at 333 ps of slew against the
+  320 ps limit (run r2).
 - Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle stall
   while two refill credits let the return buffer drain at one beat in five
   cycles.
