@@ -51,6 +51,9 @@ repair_design
 detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
+
+# Tie cells and the buffers added above get their supplies from the grid's rules.
+global_connect
 write_db $::env(LEVEL_DIR)/5_place.odb
 write_def $::env(LEVEL_DIR)/5_place.def
 

@@ -370,6 +370,21 @@ def applies(condition, level):
     return (name == level) == (kind == "eq")
 
 
+def check_supplies(report, block):
+    # every supply pin of every instance on a supply net
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.check("supply_pins", not loose,
+                 f"{len(loose)} supply pins off their supply net"
+                 + (f": {', '.join(loose[:5])}" if loose else ""))
+
+
 def check_settings(report, flow, level):
     limit = layer_number(TOP_LAYER[level])
     uses = []
@@ -429,6 +444,7 @@ def main():
         check_pins(report, block, dbu, args.level)
         check_layers(report, block, dbu, args.level)
         check_scan(report, block, args.level)
+        check_supplies(report, block)
         if args.level == "sju":
             check_outline(report, block, dbu, lanes, rams)
         check_settings(report, args.flow, args.level)
