@@ -74,3 +74,10 @@ will shrink once the clock tree puts the gates' clock pins ahead of their
 flip-flops. In the shift mode the scan enable is held at 1, so the flow's
 own timer passes no edge through a gate there; sign-off times those paths
 itself.
+
+A later check found that run r2's placed databases left the supply pins of
+every cell added during placement off the grid (4,368 pins in the lane,
+6,968 at the top: tie cells, repair and port buffers). ``place.tcl`` now
+runs ``global_connect`` before writing the database. Re-connecting r2's lane
+database alone made the floorplan check pass 13 of 13; timing is not
+affected by the change.
