@@ -70,3 +70,13 @@ record beside this file.
      - -
      - -
      - 2,437.9
+   * - c1
+     - adebc15
+     - sju_lane
+     - placement, in CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
