@@ -248,6 +248,31 @@ def errors():
             if (lane, leaf) == (3, 0):
                 errors = {0: SLVERR}
             case.fiber(job, lane, leaf, coords, errors=errors)
+
+    # Every lane ends a job on an error while later blocks of the fiber are
+    # still in flight, and the next job reuses the leaf. Those blocks must
+    # return before job_done, or they land in the new fiber.
+    job = case.job(UNION)
+    for lane in range(LANES):
+        case.fiber(job, lane, 5 + lane, increasing(rng, 30, 2000), offset=lane,
+                   errors={0: (SLVERR, DECERR)[lane % 2]}, latency={1: 100, 2: 100, 3: 100})
+    job = case.job(UNION)
+    for lane in range(LANES):
+        case.fiber(job, lane, 5 + lane, increasing(rng, 30, 2000, (2, 3)), offset=lane + 1)
+    return case
+
+
+def errorburst():
+    # One lane a job, for a testbench run that sends the jobs one at a time.
+    # The error block comes back late and holds back the lane's later beats,
+    # so the next beat, of another leaf, follows the error beat at once.
+    case = Case("errorburst", 10, 0x00B0_0000_0000)
+    rng = case.rng
+    for lane in range(LANES):
+        job = case.job(UNION)
+        case.fiber(job, lane, 0, increasing(rng, 20, 300), offset=2,
+                   errors={0: (DECERR, SLVERR)[lane % 2]}, latency={0: 60})
+        case.fiber(job, lane, 1, increasing(rng, 40, 300), offset=0)
     return case
 
 
@@ -336,7 +361,71 @@ def mixed():
     return case
 
 
-CASES = (workload, intersect, edges, errors, order, leafrun, small, mixed)
+# compare slices
+# In each round leaf j holds the round's base plus bits[m] for every tree level
+# m where bit m of j differs from flips[m]. The two heads that meet at a node
+# then differ in exactly one bit, and over the 64 rounds every node sees each of
+# the 32 bits with the smaller head on either side.
+TREE_LEVELS = 4
+COORD_BITS = 32
+
+
+def slice_rounds():
+    rounds = []
+    for index in range(2 * COORD_BITS):
+        bits = [(index + 8 * level) % COORD_BITS for level in range(TREE_LEVELS)]
+        flips = [(index // COORD_BITS) ^ (level & 1) for level in range(TREE_LEVELS)]
+        rounds.append((bits, flips))
+    return rounds
+
+
+def highest_clear(limit, mask):
+    """Largest value up to limit with no bit of mask set."""
+    if limit < 0 or not limit & mask:
+        return limit
+    high = (limit & mask).bit_length() - 1
+    return (limit >> (high + 1) << (high + 1)) | ((1 << high) - 1) & ~mask
+
+
+def pack_rounds(rounds):
+    """Stacks the rounds into jobs from the top of the coordinate range down, widest first."""
+    left = sorted(rounds, key=lambda item: sum(1 << bit for bit in item[0]), reverse=True)
+    jobs = []
+    while left:
+        ceiling = 1 << COORD_BITS
+        placed = []
+        rest = []
+        for bits, flips in left:
+            mask = sum(1 << bit for bit in bits)
+            base = highest_clear(ceiling - 1 - mask, mask)
+            if base < 0:
+                rest.append((bits, flips))
+                continue
+            placed.append((base, bits, flips))
+            ceiling = base
+        jobs.append(sorted(placed))
+        left = rest
+    return jobs
+
+
+def slices():
+    case = Case("slices", 9, 0x0000_0300_0000)
+    for rounds in pack_rounds(slice_rounds()):
+        job = case.job(UNION)
+        for lane in range(LANES):
+            for leaf in range(LEAVES):
+                coords = []
+                for base, bits, flips in rounds:
+                    coord = base
+                    for level in range(TREE_LEVELS):
+                        if (leaf >> level & 1) ^ flips[level]:
+                            coord |= 1 << bits[level]
+                    coords.append(coord)
+                case.fiber(job, lane, leaf, coords)
+    return case
+
+
+CASES = (workload, intersect, edges, errors, order, leafrun, small, mixed, slices, errorburst)
 
 
 def main():

@@ -1011,6 +1011,26 @@ module sju_tb;
     min_beats = min_beats + expected_beats;
   endtask
 
+  // One job at a time: the next job's descriptors are offered once every
+  // stream has sent the previous job's terminator and every read is answered.
+  function automatic bit job_finished(input int job);
+    if (m_axi_rvalid) return 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (stream_job[k] < job || outstanding[k].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_case_serial(input string name);
+    start_case(name);
+    for (int job = 1; job <= job_count; job++) begin
+      desc_limit = 64 * job;
+      while (!job_finished(job)) wait_progress();
+    end
+    wait_case();
+    min_beats = min_beats + expected_beats;
+  endtask
+
   // The fabric shares rst_n, so its outstanding beats are lost with the
   // unit's state.
   function automatic void core_flush();
@@ -1509,6 +1529,12 @@ module sju_tb;
     check_error_register("errors case");
     expect_reg(REG_JOBS, 32'hFFFF_FFFF, 32'(job_count), "JOBS after the errors case");
     expect_reg(REG_ELEMENTS, 32'hFFFF_FFFF, 32'(case_elements), "ELEMENTS after the errors case");
+
+    // each lane alone, with an error beat and another leaf's beat back to back
+    pulse_core_reset(1'b0);
+    run_case_serial("errorburst");
+    check_error_register("errorburst case");
+    expect_reg(REG_JOBS, 32'hFFFF_FFFF, 32'(job_count), "JOBS after the errorburst case");
   endtask
 
   task automatic test_edges();
@@ -1527,6 +1553,11 @@ module sju_tb;
     if (case_empty_fibers == 0 || case_range_fibers == 0) fail("the edges case lacks an empty or a range-error fiber");
     check_error_register("edges case");
     expect_reg(REG_ELEMENTS, 32'hFFFF_FFFF, 32'(case_elements), "ELEMENTS after the edges case");
+
+    // every tree node compares heads that differ in one bit, for all 32 bits
+    pulse_core_reset(1'b0);
+    run_case("slices");
+    check_counters("after the slices case");
   endtask
 
   task automatic test_order();
