@@ -70,12 +70,18 @@ a row says otherwise.
   between shift and capture has eight idle cycles by construction of the test
   controller, but that transition is not timed, and capture is not yet a
   timing mode of its own.
-- Mutant survivors (run b1, default draw): a BIST engine that writes while
-  idle, the descriptor BIST's fail flag stuck at 0 (no bench input can make a
-  memory fail), the setup round robin among lanes (order free by the
-  specification), a reset value in the fetch engine's pending count, a
-  prefetch slot-filled condition, a slice of a tree node's equality compare,
-  and the lane BIST select's reset. Better tests for them are in progress.
+- Mutant survivors of run b1 (default draw), seven in all. Two have new
+  cases aimed at them (commit 63c86ed): `slices` for a slice of a tree
+  node's equality compare stuck equal, and `errorburst` for a prefetch
+  slot-filled condition. Their verdicts have not been rerun. By reading the
+  RTL, the other five change nothing the bench can see: the lane BIST
+  engine writing while idle (its memory is don't-care after BIST, which is
+  left only through reset), the descriptor BIST's fail flag stuck at 0 (no
+  bench input can make a memory fail; the BIST simulation of the final
+  netlists with a planted fault is to cover it), the order of job setup
+  among lanes (free by the specification), the lane BIST select's lost reset
+  (recomputed in the next cycle), and a reset value in the fetch engine's
+  pending count (not yet analysed).
 - Every check that needs a routed database is in `signoff/pending`.
 
 ## Using the repository
