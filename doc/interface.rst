@@ -426,6 +426,10 @@ Shared resources
      - requests of the four lanes
      - Round robin. The order between lanes is free; within a lane it is
        the lane's request order, which is the block order within each fiber.
+   * - Job setup reads (descriptor queue)
+     - lanes waiting for their next job's setup
+     - One lane's 16 setup beats at a time. The order among waiting lanes is
+       free; no lane waits more than three setups.
    * - Lane prefetch memories (one read port each)
      - reads for the 16 leaf heads
      - Round robin over the leaves that have room. Order is free.

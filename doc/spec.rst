@@ -180,7 +180,7 @@ Rates and latency
 
 Each lane consumes one coordinate a cycle unless a leaf runs dry or its stream
 is held, so the unit consumes four a cycle and reads one block every two
-cycles, half of what the AR channel can issue. With uniformly interleaved
+cycles. The fetch engine issues up to six reads in seven cycles. With uniformly interleaved
 fibers a leaf uses a block every 128 cycles, so four blocks per leaf cover
 about 380 cycles of memory latency after the request for the next block.
 

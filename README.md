@@ -70,18 +70,26 @@ a row says otherwise.
   between shift and capture has eight idle cycles by construction of the test
   controller, but that transition is not timed, and capture is not yet a
   timing mode of its own.
-- Mutant survivors of run b1 (default draw), seven in all. Two have new
-  cases aimed at them (commit 63c86ed): `slices` for a slice of a tree
-  node's equality compare stuck equal, and `errorburst` for a prefetch
-  slot-filled condition. Their verdicts have not been rerun. By reading the
-  RTL, the other five change nothing the bench can see: the lane BIST
-  engine writing while idle (its memory is don't-care after BIST, which is
-  left only through reset), the descriptor BIST's fail flag stuck at 0 (no
-  bench input can make a memory fail; the BIST simulation of the final
-  netlists with a planted fault is to cover it), the order of job setup
-  among lanes (free by the specification), the lane BIST select's lost reset
-  (recomputed in the next cycle), and a reset value in the fetch engine's
-  pending count (not yet analysed).
+- Mutant survivors, default draw at commit 36bed49: 27 of 30 and 19 of 20
+  caught at the top, 29 of 30 and 20 of 20 in the lane. The tree-compare
+  slice survivor is now caught by the `slices` case, and the prefetch
+  slot-filled one by the existing `intersect` run. Five remain, none visible
+  at the ports as the specification stands: the lane BIST engine writing
+  zeros while idle (its memory is don't-care and BIST is left only through
+  reset), the descriptor BIST's fail flag stuck at 0 (no bench input can make
+  a memory fail; the netlist BIST simulation with a planted fault is to cover
+  it), the order of job setup among waiting lanes (free), one fewer AR in
+  flight in the fetch engine (the specification gives no AR issue rate; the
+  workload still measures 3,969), and the lane BIST select's lost reset (its
+  source is cleared a cycle earlier). A `--seed 2` draw found that `job_done`
+  waiting for late reads was tested only in lane 0 and that an error beat
+  followed at once by another leaf's beat was untested; the `errors` and
+  `errorburst` cases now cover both. A position counter's bits 11 to 15 need
+  fibers over 2,048 coordinates and stay untested.
+- The assertion in `rtl/lane/sju_refill_input.sv` fires at the first edge
+  from a random start, because its guard is an unreset register then. No
+  sign-off run shows it (benches start from a known state, netlists carry no
+  assertions).
 - Every check that needs a routed database is in `signoff/pending`.
 
 ## Using the repository
