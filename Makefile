@@ -23,6 +23,7 @@ LANE_SCAN := SCAN_ENABLE=scan_en
 TOP_SCAN  := SCAN_SKIP_CLOCK_PORTS="clk lite_clk" SCAN_GROUP_GATES="u_test_ctrl.*"
 
 LANE_VIEWS := $(LANE)/sju_lane.lef $(foreach c,SS TT FF,$(LANE)/sju_lane_$(c).lib)
+LANE_PLACE_LIB := $(LANE)/place_views/sju_lane_SS.lib
 IMAGE      := $(dir $(TOP))sju_placed.png
 
 .DELETE_ON_ERROR:
@@ -94,6 +95,8 @@ $(LANE)/stamps/4_scan: FORCE
 	$(call stamp,$@,flow/scan_replace.py,LANE_SCAN)
 $(LANE)/stamps/5_place: FORCE
 	$(call stamp,$@,$(PLACE_SCRIPTS) $(LANE_SDC_FILES),$(PLACE_VARIABLES) LANE_SDC LANE_DENSITY)
+$(LANE)/stamps/6_abstract_lef: FORCE
+	$(call stamp,$@,flow/abstract.tcl,)
 $(LANE)/stamps/6_abstract: FORCE
 	$(call stamp,$@,flow/abstract.tcl $(LANE_SDC_FILES),$(VIEW_VARIABLES) LANE_SDC)
 
@@ -137,14 +140,24 @@ $(LANE)/5_place.odb: $(LANE)/4_scan.odb $(LANE)/stamps/5_place
 	    $(OPENROAD) flow/place.tcl && \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/place_report.tcl)
 
-# One session a corner, so that each view carries its own corner's delays
-$(LANE)/sju_lane.lef: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract
+# Lane views. The abstract is written from the placed lane, whose grid already fills M1 to
+# M6 as the routed one does, so the top can start before the lane is routed; the final
+# stage checks that the routed lane gives the same abstract. The placed timing views, with
+# ideal clocks, serve the top's placement; the final ones, one session a corner so that
+# each carries its own corner's delays, serve the top's tree and everything after.
+$(LANE)/sju_lane.lef: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract_lef
 	$(call run,$(LANE)/logs/6_abstract_lef.log, \
-	  LEVEL_DIR=$(LANE) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	  LEVEL_DIR=$(LANE) VIEW=lef VIEW_DIR=$(LANE) INPUT_DB=5_place.odb $(OPENROAD) flow/abstract.tcl)
 
-$(LANE)/sju_lane_%.lib: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract
-	$(call run,$(LANE)/logs/6_abstract_$*.log, \
-	  LEVEL_DIR=$(LANE) VIEW=lib CORNER=$* SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/abstract.tcl)
+$(LANE)/place_views/sju_lane_SS.lib: $(LANE)/5_place.odb $(LANE)/stamps/6_abstract
+	$(call run,$(LANE)/logs/6_abstract_place_SS.log, \
+	  mkdir -p $(LANE)/place_views && LEVEL_DIR=$(LANE) VIEW=lib CORNER=SS VIEW_DIR=$(LANE)/place_views \
+	    INPUT_DB=5_place.odb SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/abstract.tcl)
+
+$(LANE)/sju_lane_%.lib: $(LANE)/9_final.odb $(LANE)/9_final.spef $(LANE)/stamps/6_abstract
+	$(call run,$(LANE)/logs/10_abstract_$*.log, \
+	  LEVEL_DIR=$(LANE) VIEW=lib CORNER=$* VIEW_DIR=$(LANE) INPUT_DB=9_final.odb SPEF_FILE=$(LANE)/9_final.spef \
+	    SDC_FILE=$(LANE_SDC) $(OPENROAD) flow/abstract.tcl)
 
 # Top
 
@@ -167,17 +180,104 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/stamps/4_scan
 	$(call run,$(TOP)/logs/4_scan.log, \
 	  LEVEL_DIR=$(TOP) $(TOP_SCAN) $(OPENROAD_PYTHON) flow/scan_replace.py)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(LANE)/sju_lane_SS.lib $(TOP)/stamps/5_place
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(LANE_PLACE_LIB) $(TOP)/stamps/5_place
 	$(call run,$(TOP)/logs/5_place.log, \
-	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE)/sju_lane_SS.lib PLACE_DENSITY=$(TOP_DENSITY) \
+	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE_PLACE_LIB) PLACE_DENSITY=$(TOP_DENSITY) \
 	    $(OPENROAD) flow/place.tcl && \
-	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE)/sju_lane_SS.lib $(OPENROAD) flow/place_report.tcl)
+	  LEVEL=sju LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LANE_LIB=$(LANE_PLACE_LIB) $(OPENROAD) flow/place_report.tcl)
 
 $(IMAGE): $(TOP)/5_place.odb $(TOP)/stamps/image
 	$(call run,$(TOP)/logs/image.log, \
 	  $(OPENROAD_PYTHON) flow/layout_image.py $(TOP)/5_place.odb $@ 800)
 
+# Scan chains, clock tree, routing, fill and the layout of each level
+BACKEND_STAGES := 6_chains 7_cts 8_grt 8_route 9_final
+CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_PS HOLD_MARGIN_PS DONT_USE_CELLS
+STAGE_SCRIPTS_6_chains := flow/scan_chains.py
+STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
+STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
+STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
+STAGE_SCRIPTS_9_final  := flow/final.tcl flow/load.tcl flow/gds.py
+STAGE_VARIABLES_6_chains := SCAN_CHAINS LOCKUP_CELL
+STAGE_VARIABLES_7_cts    := $(CTS_VARIABLES)
+STAGE_VARIABLES_8_grt    := $(CTS_VARIABLES)
+STAGE_VARIABLES_9_final  := KLAYOUT_CELL_GDS
+STAGE_SDC_7_cts   := yes
+STAGE_SDC_8_grt := yes
+
+TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
+  TOP_GROUP_GATE=u_test_ctrl.u_gate_top
+
+# backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS
+define backend
+$(1)/stamps/%: FORCE
+	$$(call stamp,$$@,$$(STAGE_SCRIPTS_$$*) $$(if $$(STAGE_SDC_$$*),$(4)),$$(STAGE_VARIABLES_$$*) $$(if $$(STAGE_SDC_$$*),$(3)))
+
+$(1)/6_chains.odb: $(1)/5_place.odb $(1)/stamps/6_chains $(6)
+	$$(call run,$(1)/logs/6_chains.log, \
+	  LEVEL=$(2) LEVEL_DIR=$(1) LANE_CHAINS=$(LANE)/reports/chains.json $$(OPENROAD_PYTHON) flow/scan_chains.py)
+
+$(1)/7_cts.odb: $(1)/6_chains.odb $(1)/stamps/7_cts
+	$$(call run,$(1)/logs/7_cts.log, \
+	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) flow/cts.tcl)
+
+$(1)/8_grt.odb: $(1)/7_cts.odb $(1)/stamps/8_grt
+	$$(call run,$(1)/logs/8_grt.log, \
+	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) flow/global_route.tcl)
+
+$(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
+	$$(call run,$(1)/logs/8_route.log, \
+	  LEVEL_DIR=$(1) $$(OPENROAD) flow/detail_route.tcl)
+
+$(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_route.odb $(1)/stamps/9_final
+	$$(call run,$(1)/logs/9_final.log, \
+	  LEVEL=$(2) LEVEL_DIR=$(1) $(5) $$(OPENROAD) flow/final.tcl)
+
+$(1)/9_final.gds: $(1)/9_final.def $(1)/stamps/9_final
+	$$(call run,$(1)/logs/9_gds.log, \
+	  klayout -b -r flow/gds.py -rd def_file=$(1)/9_final.def -rd top=$(2) -rd out=$$@ \
+	    -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(7)" -rd gds="$$(KLAYOUT_CELL_GDS) $(8)")
+endef
+
+$(eval $(call backend,$(LANE),sju_lane,LANE_SDC,$(LANE_SDC_FILES),,,,))
+$(eval $(call backend,$(TOP),sju,TOP_SDC,$(TOP_SDC_FILES),$(TOP_BACKEND_ENV),$(LANE)/reports/chains.json,$(LANE)/sju_lane.lef,$(LANE)/9_final.gds))
+
+# The top's tree and routing read the lane's final views.
+$(TOP)/7_cts.odb $(TOP)/8_grt.odb $(TOP)/9_final.odb: $(LANE)/sju_lane_SS.lib $(LANE)/sju_lane_FF.lib
+$(LANE)/sju_lane_SS.latency: $(LANE)/sju_lane_SS.lib
+$(TOP)/9_final.gds: $(LANE)/9_final.gds
+$(LANE)/reports/chains.json: $(LANE)/6_chains.odb
+
+# The top was placed with the abstract of the placed lane, which must equal the routed
+# lane's.
+$(LANE)/reports/abstract_check.txt: $(LANE)/9_final.odb $(LANE)/sju_lane.lef
+	$(call run,$(LANE)/logs/10_abstract_check.log, \
+	  mkdir -p $(LANE)/final_views && LEVEL_DIR=$(LANE) VIEW=lef VIEW_DIR=$(LANE)/final_views INPUT_DB=9_final.odb \
+	    $(OPENROAD) flow/abstract.tcl && \
+	  diff $(LANE)/sju_lane.lef $(LANE)/final_views/sju_lane.lef && \
+	  echo "the routed lane's abstract equals the placed lane's" > $@)
+
+# Bump feed points for the top's IR runs; sign-off holds the committed copy to this one.
+$(TOP)/sju_bumps.toml: $(TOP)/3_pdn.odb flow/bumps.py
+	$(call run,$(TOP)/logs/bumps.log,$(OPENROAD_PYTHON) flow/bumps.py $(TOP)/3_pdn.odb --toml $@)
+
+signoff/sju_bumps.toml: $(TOP)/sju_bumps.toml
+	cp $< $@
+
+.PHONY: chains-lane cts-lane grt-lane grt-top route-lane final-lane chains-top cts-top route-top final-top
+chains-lane: $(LANE)/6_chains.odb
+cts-lane:    $(LANE)/7_cts.odb
+grt-lane:    $(LANE)/8_grt.odb
+route-lane:  $(LANE)/8_route.odb
+final-lane:  $(LANE)/9_final.gds $(LANE_VIEWS) $(LANE)/reports/abstract_check.txt
+chains-top:  $(TOP)/6_chains.odb
+cts-top:     $(TOP)/7_cts.odb
+grt-top:     $(TOP)/8_grt.odb
+route-top:   $(TOP)/8_route.odb
+final-top:   $(TOP)/9_final.gds $(TOP)/sju_bumps.toml
+
 clean:
 	rm -rf $(LANE) $(TOP) $(IMAGE)
 
 include flow/ci.mk
+include flow/signoff.mk

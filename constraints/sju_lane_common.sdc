@@ -1,12 +1,13 @@
 # Lane partition constraints for every mode, in ps and fF; the mode file sets lane_mode
 
 # clock
+# In shift the lane's clock is one high phase of clk in every five cycles.
 if {$lane_mode eq "shift"} {
   set lane_period 5000
 } else {
   set lane_period 1000
 }
-create_clock -name clk -period $lane_period -waveform [list 0 [expr {$lane_period / 2}]] [get_ports clk]
+create_clock -name clk -period $lane_period -waveform {0 500} [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -90,14 +91,17 @@ set_output_delay {*}$lane_clock -min 0 $other_outputs
 
 # scan
 # In shift the lane's segments pass to and from lockup latches and pins at the top, and
-# the 5 ns shift cycle is split evenly. Outside shift the scan ports are register to
-# register paths like the rest.
+# the 5 ns shift cycle is split evenly. Outside shift the scan outputs, which the lockup
+# latches drive from the falling edge, reach only scan inputs that a low scan enable
+# shuts off, so they get the whole cycle.
 if {$lane_mode eq "shift"} {
-  set scan_budget 2500
+  set scan_input_budget 2500
+  set scan_output_budget 2500
 } else {
-  set scan_budget 500
+  set scan_input_budget 500
+  set scan_output_budget 0
 }
-set_input_delay {*}$lane_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$lane_clock -max $scan_input_budget $scan_inputs
 set_input_delay {*}$lane_clock -min 0 $scan_inputs
-set_output_delay {*}$lane_clock -max $scan_budget $scan_outputs
+set_output_delay {*}$lane_clock -max $scan_output_budget $scan_outputs
 set_output_delay {*}$lane_clock -min 0 $scan_outputs

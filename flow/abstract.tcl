@@ -1,10 +1,11 @@
 # Lane views for the top: the abstract (VIEW=lef) or the timing model of one corner (VIEW=lib)
 set_thread_count $::env(THREADS)
 set block_name sju_lane
+set output_dir $::env(VIEW_DIR)
 
 if {$::env(VIEW) eq "lef"} {
-  read_db $::env(LEVEL_DIR)/5_place.odb
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/$block_name.lef
+  read_db $::env(LEVEL_DIR)/$::env(INPUT_DB)
+  write_abstract_lef -bloat_occupied_layers $output_dir/$block_name.lef
   exit
 }
 
@@ -14,20 +15,42 @@ source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach lib [concat $::env(LIB_FILES_$corner) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/5_place.odb
+read_db $::env(LEVEL_DIR)/$::env(INPUT_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # The model would count the clock port's driving cell into every arc, so the constraints
 # are read without set_driving_cell (the lane's SDC leaves it out when lane_views is set).
+# The scan enable stays free, so that the model has the shift paths as well, which the
+# top times in shift mode.
 set ::lane_views 1
+set ::flow_scan_free 1
+if {[info exists ::env(SPEF_FILE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
-write_sdc $::env(LEVEL_DIR)/views_$corner.sdc
-set handle [open $::env(LEVEL_DIR)/views_$corner.sdc]
+write_sdc $output_dir/views_$corner.sdc
+set handle [open $output_dir/views_$corner.sdc]
 if {[string match *set_driving_cell* [read $handle]]} {
   error "the constraints still set a driving cell"
 }
 close $handle
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-write_timing_model -library_name ${block_name}_$corner $::env(LEVEL_DIR)/${block_name}_$corner.lib
+# Placed views have ideal clocks, final ones the built tree and extracted wires.
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# The top balances its own tree against the lane registers' mean clock arrival.
+if {[info exists ::env(SPEF_FILE)]} {
+  source $::env(FLOW_DIR)/clock_join.tcl
+  sta::worst_slack_cmd max
+  set handle [open $output_dir/${block_name}_$corner.latency w]
+  puts $handle [format "%.1f" [mean_register_arrival]]
+  close $handle
+}
+
+write_timing_model -library_name ${block_name}_$corner $output_dir/${block_name}_$corner.lib

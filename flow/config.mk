@@ -59,3 +59,17 @@ TOP_FILES    := $(sort $(wildcard rtl/top/*.sv))
 # the rows that the macros and their halos leave.
 export LANE_DENSITY := 0.72
 export TOP_DENSITY  := 0.65
+
+# Scan chains, 128 at every level, the lane's segments ending on a lockup latch
+export SCAN_CHAINS := 128
+export LOCKUP_CELL := DLLx1_ASAP7_75t_L
+
+# Clock tree in LVT, the flops' flavour
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_LEAD_PS := 40
+export HOLD_MARGIN_PS := 5
+
+# Layout streaming
+export KLAYOUT_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1688,6 +1688,7 @@ module sju_tb;
     shift_once(43, 0.3);
     shift_once(61, 0.8);
     shift_once(27, 0.55);
+    shift_power();
     @(negedge clk);
     test_mode = 1'b0;
 
@@ -1699,6 +1700,34 @@ module sju_tb;
     expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after shift");
     run_case("small");
     check_counters("after shift and the small case");
+  endtask
+
+  // Shift power: one long shift with alternating data on every chain, inverted each
+  // frame, so that every scan cell toggles on each shift once the chains are full. The
+  // power window starts after 250 frames, longer than any chain, and ends 50 frames later.
+  task automatic shift_power();
+    int     frames;
+    int     first;
+    longint window_start;
+
+    first = frame_cycle.size();
+    scan_in = {64{2'b01}};
+    @(negedge clk);
+    scan_en = 1'b1;
+    frames = 0;
+    while (frames < 300) begin
+      @(negedge clk);
+      if (scan_frame) begin
+        scan_in = ~scan_in;
+        frames++;
+        if (frames == 250) window_start = cycle;
+      end
+    end
+    $display("FIGURE shift_power_start_ns %0d", longint'(half_ns + real'(window_start - 1) * period_ns));
+    $display("FIGURE shift_power_end_ns %0d", longint'(half_ns + real'(cycle - 1) * period_ns));
+    scan_en = 1'b0;
+    wait_cycles(40);
+    if (frame_cycle.size() - first < 300) fail($sformatf("%0d frames in the power shift, expected 300", frame_cycle.size() - first));
   endtask
 
   task automatic test_regs();

@@ -1,0 +1,47 @@
+# Global routing with timing repair on its parasitics
+set ::env(INPUT_DB) 7_cts.odb
+source $::env(FLOW_DIR)/load_corners.tcl
+set reports $::env(LEVEL_DIR)/reports
+
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+if {$::env(LEVEL) eq "sju_lane"} {
+  set top_layer M6
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Global routing
+# M2 and M3 carry the cells' pin access, so they keep more of their tracks free.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.20
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+write_db $::env(LEVEL_DIR)/8_1_global_route.odb
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set handle [open $reports/global_route_timing.txt w]
+puts $handle "corner: slow (SS, 0.63 V, 100 C), global-route parasitics, propagated clocks"
+puts $handle [format "setup WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $handle [format "setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $handle [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $handle [format "hold TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+close $handle
+puts [exec cat $reports/global_route_timing.txt]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_paths.txt
+write_db $::env(LEVEL_DIR)/8_grt.odb
