@@ -281,3 +281,4 @@ clean:
 
 include flow/ci.mk
 include flow/signoff.mk
+include flow/checks.mk

@@ -4,7 +4,6 @@
     "rtl/common/sju_pkg.sv",
     "rtl/common/sju_clock_gate.sv",
     "rtl/common/sju_clock_mux.sv",
-    "rtl/common/sju_lockup.sv",
     "rtl/common/sju_mbist_march.sv",
     "rtl/common/sju_rf_128x64.sv",
     "rtl/common/sju_sync2.sv",

@@ -190,9 +190,89 @@ proc report_macro_clocks {detached file} {
   close $handle
 }
 
+# Lane clock pins and their group gates stay off the tree too. The builder pads every
+# branch to the deepest one, and a lane's gate, seen as a sink, would get the top's whole
+# latency in delay buffers, or a lane view's clock tree path read as a sink latency
+# would pad the top. Each gate comes back on its original net, and each lane pin behind
+# two buffers, one at the gate and one at the pin, which drive the wire across the
+# channel between them.
+proc detach_lane_clocks {} {
+  set block [ord::get_db_block]
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sju_lane"} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend detached [list [$inst getName] [$net getName] [$gate getName] [[$gate_clock getNet] getName]]
+    $iterm disconnect
+    $gate_clock disconnect
+  }
+  puts "detached [llength $detached] lane clock pins and their gates"
+  return $detached
+}
+
+# A buffer at the driver that takes over every load of the net
+proc insert_root_buffer {net master name} {
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  lassign [net_driver_location $net] x y
+  place_buffer $master $name $x $y $net $output
+}
+
+proc place_buffer {master name x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc attach_lane_clocks {detached buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  foreach entry $detached {
+    lassign $entry inst_name net_name gate_name gate_net_name
+    [[$block findInst $gate_name] findITerm CLK] connect [$block findNet $gate_net_name]
+    set inst [$block findInst $inst_name]
+    set source [$block findNet $net_name]
+    lassign [net_driver_location $source] driver_x driver_y
+    set box [[$inst findITerm clk] getBBox]
+    set middle [odb::dbNet_create $block ${inst_name}_clock_wire]
+    set pin_net [odb::dbNet_create $block ${inst_name}_clock_pin]
+    $middle setSigType CLOCK
+    $pin_net setSigType CLOCK
+    place_buffer $master ${inst_name}_clock_driver $driver_x $driver_y $source $middle
+    place_buffer $master ${inst_name}_clock_receiver [$box xMin] [expr {[$box yMax] + 1000}] $middle $pin_net
+    [$inst findITerm clk] connect $pin_net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Lanes: each lane's registers sit at its clock pin's arrival plus the latency that the
 # lane's views give. Whichever side is early gets delay buffers at the root of its group
-# clock, one at a time, until the two means are within half a buffer.
+# clock, as many as the difference holds at STEP each, until the two means are within
+# half a step.
 proc mean_register_arrival {} {
   return [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"]]
 }
@@ -208,7 +288,8 @@ proc lane_clock_offsets {lanes lane_latency_ps} {
 }
 
 proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
-  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
   set handle [open $file w]
   puts $handle "lane clock pin arrival plus the lane's latency ($lane_latency_ps ps) against the top registers' mean"
   for {set round 0} {$round < 20} {incr round} {
@@ -228,12 +309,12 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
     } else {
       set nets [lmap lane $lanes {get_nets -of_objects [get_pins $lane/clk]}]
     }
+    set buffers [expr {max(1, int(abs($mean) / $step_ps))}]
     foreach net $nets {
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      lassign [[$block findInst [get_full_name [$driver instance]]] getLocation] x y
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set net [sta::sta_to_db_net $net]
+      for {set k 0} {$k < $buffers} {incr k} {
+        insert_root_buffer $net $master lane_balance_[incr count]
+      }
     }
     detailed_placement
     estimate_parasitics -placement

@@ -42,7 +42,7 @@ export TAP_CELL        := TAPCELL_ASAP7_75t_L
 export SITE            := asap7sc7p5t
 
 # Clock wrappers mapped to kit cells by flow/yosys/cells_map.v
-export WRAPPER_CELLS := sju_clock_gate sju_clock_mux sju_lockup
+export WRAPPER_CELLS := sju_clock_gate sju_clock_mux
 
 export CLOCK_PERIOD_PS     := 1000
 export SYNTH_UNIT_DEPTH := 2

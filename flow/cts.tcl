@@ -17,6 +17,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Macro clock pins stay off the register tree while it is built, because the builder
 # would put them on a tree of their own with a different latency.
 set macro_clocks [detach_macro_clocks]
+if {[info exists ::env(LANE_LATENCY_FILE)]} {
+  set lane_clocks [detach_lane_clocks]
+}
 
 # Register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -26,27 +29,24 @@ write_db $::env(LEVEL_DIR)/7_1_tree.odb
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are
 # read again on the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_flow_sdc
 estimate_parasitics -placement
 
 # The macros are clocked ahead of the registers that drive them, which saves the hold
 # buffers that their typical-only views would ask for on every input.
 attach_macro_clocks $macro_clocks $::env(MACRO_CLOCK_LEAD_PS) $::env(CTS_DELAY_BUFFER)
 report_macro_clocks $macro_clocks $reports/cts_macro_clocks.txt
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_flow_sdc
 
 # At the top the lanes' registers are balanced against the top's own.
 if {[info exists ::env(LANE_LATENCY_FILE)]} {
   set handle [open $::env(LANE_LATENCY_FILE)]
   set lane_latency [string trim [read $handle]]
   close $handle
+  attach_lane_clocks $lane_clocks $::env(CTS_ROOT_BUFFER)
   balance_lane_clocks [lmap k {0 1 2 3} {string cat u_lane $k}] $lane_latency $::env(CTS_DELAY_BUFFER) 20 \
     $reports/cts_lane_balance.txt
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  read_flow_sdc
 }
 
 # Repair
@@ -67,11 +67,4 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_hold_paths.txt
-set handle [open $reports/cts_timing.txt w]
-puts $handle "corner: slow (SS, 0.63 V, 100 C), placement parasitics, propagated clocks"
-puts $handle [format "setup WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $handle [format "setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $handle [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
-puts $handle [format "hold TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-close $handle
-puts [exec cat $reports/cts_timing.txt]
+report_stage_timing $reports/cts_timing.txt placement

@@ -22,6 +22,10 @@ dbu = block.getDbUnitsPerMicron()
 um = lambda value: value / dbu
 
 UTILIZATION = 0.54
+# The clock tree, timing repair and hold buffers add about a tenth to the scan netlist's
+# cell area (57.2% after the tree on a core sized without it, run r3), and the target is
+# the finished lane's.
+CELL_GROWTH = 1.10
 ASPECT = 2.0                # height over width, so that four lanes and the column fill a 2.5:1 top
 MARGIN = 1.08               # core inset, four rows
 TAP_PITCH = 25.0
@@ -47,6 +51,7 @@ for inst in block.getInsts():
         master = scan if scan is not None else master
     cell_area += area(master)
 macro_area = sum(area(m.getMaster()) for m in macros)
+cell_area *= CELL_GROWTH
 
 # Core size, with the taps that a core of that size needs
 tap = db.findMaster(os.environ["TAP_CELL"])
@@ -81,6 +86,29 @@ site_width = tap.getWidth()
 west, east = macros
 west.setOrient("MY")
 west.setLocation(core_box.xMin(), core_box.yMin())
+
+# Mirrored, the macro's pins leave the vertical tracks, so the router finds no way down
+# to M3 or up to M5 from some of them. The west macro moves east by the few nanometres
+# that put an M3 and an M5 track across its pins again.
+tracks = {name: block.findTrackGrid(db.getTech().findLayer(name)).getGridPatternX(0) for name in ("M3", "M5")}
+
+
+def on_tracks(centre):
+    """An M3 and an M5 track within 4 nm of the pin's centre, as on the east macro."""
+    for origin, count, step in tracks.values():
+        offset = (centre - origin) % step
+        if min(offset, step - offset) > 4:
+            return False
+    return True
+
+
+pin_box = next(iterm.getBBox() for iterm in west.getITerms() if iterm.getMTerm().getName() == "rdata_out[0]")
+for shift in range(0, 144):
+    if on_tracks((pin_box.xMin() + pin_box.xMax()) // 2 + shift):
+        break
+else:
+    raise RuntimeError("no shift puts M3 and M5 tracks across the west macro's pins")
+west.setLocation(core_box.xMin() + shift, core_box.yMin())
 east.setOrient("R0")
 east_x = snap_down(core_box.xMax() - east.getMaster().getWidth() - core_box.xMin(), site_width)
 east.setLocation(core_box.xMin() + east_x, core_box.yMin())
@@ -105,7 +133,7 @@ spread_pins(block, north, m5, "north", die.xMin(), die.xMax())
 design.writeDb(f"{level_dir}/2_2_macros_pins.odb")
 
 report = f"""Lane floorplan
-cells after scan replacement  {cell_area:9.1f} um2
+cells with the growth allowance {cell_area:7.1f} um2
 taps (estimate)               {tap_area:9.1f} um2
 macros ({len(macros)})                    {macro_area:9.1f} um2
 target utilization            {UTILIZATION:9.2f}

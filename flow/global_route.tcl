@@ -3,10 +3,7 @@ set ::env(INPUT_DB) 7_cts.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 set reports $::env(LEVEL_DIR)/reports
 
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_flow_sdc
 if {$::env(LEVEL) eq "sju_lane"} {
   set top_layer M6
 } else {
@@ -35,13 +32,6 @@ global_connect
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-set handle [open $reports/global_route_timing.txt w]
-puts $handle "corner: slow (SS, 0.63 V, 100 C), global-route parasitics, propagated clocks"
-puts $handle [format "setup WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $handle [format "setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $handle [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
-puts $handle [format "hold TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-close $handle
-puts [exec cat $reports/global_route_timing.txt]
+report_stage_timing $reports/global_route_timing.txt global-route
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_paths.txt
 write_db $::env(LEVEL_DIR)/8_grt.odb

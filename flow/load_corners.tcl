@@ -15,3 +15,31 @@ foreach {corner libs lane_lib} [list slow $::env(LIB_FILES_SS) LANE_LIB fast $::
 
 read_db $::env(LEVEL_DIR)/$::env(INPUT_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Constraints as the flow reads them: the scan enable is free, so that shift paths get
+# hold repair, and after the tree the budgets count from the built tree. The lane's BIST
+# mode pin, which sign-off holds constant in each mode, is timed here like the other
+# inputs, so that its wide net is buffered for the path from the top's mode register.
+proc read_flow_sdc {} {
+  set ::flow_scan_free 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  if {$::env(LEVEL) eq "sju_lane"} {
+    unset_case_analysis [get_ports mbist_en]
+    set_input_delay {*}$::lane_clock -max 500 [get_ports mbist_en]
+    set_input_delay {*}$::lane_clock -min 0 [get_ports mbist_en]
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Stage timing summary at the slow corner
+proc report_stage_timing {file parasitics} {
+  set handle [open $file w]
+  puts $handle "corner: slow (SS, 0.63 V, 100 C), $parasitics parasitics, propagated clocks"
+  puts $handle [format "setup WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  puts $handle [format "setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  puts $handle [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  puts $handle [format "hold TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+  close $handle
+  puts [exec cat $file]
+}

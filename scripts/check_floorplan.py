@@ -165,14 +165,36 @@ def check_keep_outs(report, block, dbu, rams):
                  + (f", first {(intruders + rows)[:3]}" if intruders or rows else ""))
 
 
-def check_utilization(report, block, dbu, level):
+def cell_growth(flow):
+    """The lane floorplan's allowance for the clock tree and repair buffers."""
+    with open(os.path.join(flow, "floorplan_lane.py")) as handle:
+        found = re.search(r"^CELL_GROWTH\s*=\s*([\d.]+)", handle.read(), re.M)
+    if not found:
+        raise RuntimeError("no CELL_GROWTH in floorplan_lane.py")
+    return float(found.group(1))
+
+
+def check_utilization(report, block, dbu, level, flow="flow"):
+    """Cells, taps and macros over the core. Before the clock tree the lane's standard
+    cells count with the floorplan's growth allowance, so that placement is held to the
+    finished lane's target."""
     core = area(box_um(block.getCoreArea(), dbu))
     cells = 0.0
+    fixed = 0.0
+    built_tree = False
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER",) or master.getName().startswith("FILLER"):
             continue
-        cells += master.getWidth() * master.getHeight() / dbu / dbu
+        built_tree = built_tree or inst.getName().startswith("clkbuf")
+        size = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock() or master.getName().startswith("TAPCELL"):
+            fixed += size
+        else:
+            cells += size
+    if level == "sju_lane" and not built_tree:
+        cells *= cell_growth(flow)
+    cells += fixed
     utilization = cells / core if core else 0.0
     if level == "sju_lane":
         ok = abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE
@@ -181,6 +203,7 @@ def check_utilization(report, block, dbu, level):
                      f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
     else:
         print(f"INFO utilization: {100 * utilization:.1f}% of {core:.0f} um2")
+    return utilization, core
 
 
 def check_pins(report, block, dbu, level):
@@ -246,6 +269,7 @@ def check_south_order(report, block, dbu):
             faults.append(f"{label} not in bit order then valid and ready")
     report.check("south_order", bool(placed) and not faults,
                  f"{len(placed)} south pins in the frozen order" + (f"; {', '.join(faults[:5])}" if faults else ""))
+    return len(placed), faults
 
 
 def check_layers(report, block, dbu, level):
@@ -296,24 +320,25 @@ def check_outline(report, block, dbu, lanes, rams):
 
     if len(lanes) != 4 or not rams:
         report.check("channels", False, f"{len(lanes)} lanes and {len(rams)} memories, four lanes and a column expected")
-        return
-    core = box_um(block.getCoreArea(), dbu)
+        return (width, height, ratio), {}
+    # Channels are measured to the die's edge, so the core's inset counts as part of them.
     boxes = sorted(inst_box(i, dbu) for i in lanes)
     column = (min(inst_box(i, dbu)[0] for i in rams), min(inst_box(i, dbu)[1] for i in rams),
               max(inst_box(i, dbu)[2] for i in rams), max(inst_box(i, dbu)[3] for i in rams))
     row = [boxes[0], boxes[1], column, boxes[2], boxes[3]]
-    widths = {"west edge": row[0][0] - core[0], "east edge": core[2] - row[-1][2]}
+    widths = {"west edge": row[0][0] - die[0], "east edge": die[2] - row[-1][2]}
     labels = ["lane0", "lane1", "column", "lane2", "lane3"]
     for (left, a), (right, b) in zip(zip(labels, row), zip(labels[1:], row[1:])):
         widths[f"{left} to {right}"] = b[0] - a[2]
     for name, box in zip(["lane0", "lane1", "lane2", "lane3"], boxes):
-        widths[f"south of {name}"] = box[1] - core[1]
-        widths[f"north of {name}"] = core[3] - box[3]
+        widths[f"south of {name}"] = box[1] - die[1]
+        widths[f"north of {name}"] = die[3] - box[3]
     wide = [f"{name} {value:.1f} um" for name, value in widths.items() if value > MAX_CHANNEL_UM + 1e-6]
     overlap = [f"{name} {value:.1f} um" for name, value in widths.items() if value < -1e-6]
     report.check("channels", not wide and not overlap,
                  f"{len(widths)} channels and gaps, widest {max(widths.values()):.1f} um, at most {MAX_CHANNEL_UM} um"
                  + (f"; too wide: {', '.join(wide)}" if wide else "") + (f"; overlapping: {', '.join(overlap)}" if overlap else ""))
+    return (width, height, ratio), widths
 
 
 def check_scan(report, block, level):
@@ -348,8 +373,10 @@ def tcl_commands(path, command):
             stack.append((condition.group(1), condition.group(2)))
             continue
         if re.fullmatch(r"\}\s*else\s*\{", text) and stack:
-            kind, name = stack.pop()
-            stack.append(("ne" if kind == "eq" else "eq", name))
+            # the else of an if on anything but LEVEL keeps its unconditional entry
+            if stack[-1] is not None:
+                kind, name = stack.pop()
+                stack.append(("ne" if kind == "eq" else "eq", name))
             continue
         if text.endswith("{"):
             stack.append(None)
@@ -440,7 +467,7 @@ def main():
         dbu = block.getDbUnitsPerMicron()
         rams, lanes = check_macros(report, block, dbu, args.level)
         check_keep_outs(report, block, dbu, rams)
-        check_utilization(report, block, dbu, args.level)
+        check_utilization(report, block, dbu, args.level, args.flow)
         check_pins(report, block, dbu, args.level)
         check_layers(report, block, dbu, args.level)
         check_scan(report, block, args.level)

@@ -4,10 +4,6 @@ module sju_clock_gate (input clk, input enable, input test_enable, output gated_
   ICGx1_ASAP7_75t_R _TECHMAP_REPLACE_ (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));
 endmodule
 
-module sju_lockup (input clk, input d, output q);
-  DLLx1_ASAP7_75t_R _TECHMAP_REPLACE_ (.CLK(clk), .D(d), .Q(q));
-endmodule
-
 // The mux is one AO22 on the clock path with a local inverter on the select, so the
 // constraints can name its output pin and no synthesis step merges it into other logic.
 module sju_clock_mux (input clk0, input clk1, input select, output clk_out);
