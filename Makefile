@@ -282,3 +282,4 @@ clean:
 include flow/ci.mk
 include flow/signoff.mk
 include flow/checks.mk
+include flow/netsim.mk

@@ -291,6 +291,47 @@ generator that assumes one capture edge does not expect. With one common
 pulse, capture paths are the functional paths and their hold is the
 functional hold of ``clk``.
 
+Stitching
+~~~~~~~~~
+
+The chains are stitched on the placed database of each level. A lane has 6,601
+scan flip-flops, so its 128 segments hold 51 or 52. The top's 3,341 are cut
+into segments of 24 to 29, sized so that every whole chain (four lane segments
+and one top segment) holds 232 or 233 flip-flops. Within a level the
+flip-flops are ordered along a serpentine through 1.08 um bands of the core,
+and the flip-flops behind one inferred clock gate stay together, because
+neighbours on different gates differ in clock arrival by up to the gate's
+delay, which every shift hop would need in hold buffers. The gated groups take
+their turn by their centres along a coarser serpentine. Each lane segment ends
+on a ``DLLx1`` latch clocked by the lane's clock, which drives ``scan_out[i]``.
+The top's segment starts at lane 0's ``scan_out[i]`` and ends at the port
+through a buffer. ``doc/scan_chains.rst`` lists every chain, traced from the
+final databases by ``scripts/chain_doc.py``.
+
+Clock trees
+-----------
+
+Each level's tree is built on the stitched database in LVT buffers, on M4 to
+M6 in a lane and M4 to M7 at the top. From the tree on, the flow loads the
+slow and the fast corner together, so hold is repaired where sign-off judges
+it. Three steps are added around the tree builder.
+
+Macro clock pins are taken off their nets before the tree is built, because
+the builder would give them a tree of their own. Afterwards each macro gets a
+buffer beside its clock pins, fed from the tree net that brings the pins about
+40 ps ahead of the registers on the same source. The macros' typical-only views
+ask 50 ps of hold on every input, and the lead covers most of it without hold
+buffers.
+
+At the top, the lane clock pins and the four lane group gates are taken off as
+well. The builder pads every branch to the deepest one, and it would give an
+empty lane gate the top's whole latency in delay buffers. After the tree each
+lane gate returns to its clock net, and each lane pin is driven through two
+buffers, one beside its gate and one beside the pin. A lane's registers then
+arrive at the pin's arrival plus the mean register latency of the lane's slow
+timing view, and delay buffers go into whichever side is earlier until the
+two means are within 10 ps.
+
 Memory BIST
 -----------
 
