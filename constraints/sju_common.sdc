@@ -81,6 +81,10 @@ lassign [scan_enable_root [get_pins u_lane0/scan_en]] scan_enable_pin scan_enabl
 if {![info exists flow_scan_free]} {
   # internal scan enable, a constant of each mode, high only in shift
   set_case_analysis [expr {$shift_value ^ $scan_enable_inverted}] $scan_enable_pin
+} else {
+  # The enable itself changes only between frames, after eight idle cycles, so the
+  # flow leaves its own paths untimed.
+  set_false_path -through $scan_enable_pin
 }
 
 # drivers and loads
@@ -154,6 +158,16 @@ set_input_delay {*}$scan_in_clock -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$scan_in_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_out_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan_out_clock -min 0 [get_ports scan_out*]
+
+# Outside shift a lane's scan inputs reach only scan inputs of flip-flops whose scan
+# enable is held low, so no data passes along the chains. The lane's timing view has no
+# modes and keeps those arcs, and each segment's lockup latch launches on the falling
+# edge, so the paths into the lanes' scan inputs are cut here. Sign-off's equivalence
+# check proves each lane equal to its RTL with the scan enable low, where scan_in drives
+# nothing.
+if {$top_mode ne "shift"} {
+  set_false_path -through [get_pins u_lane*/scan_in*]
+}
 
 # resets and scan enable
 set core_handshakes [get_ports {desc_ready m_axi_arvalid m_axi_rready join*_valid}]

@@ -84,34 +84,13 @@ if len(macros) != 2 or any(m.getMaster().getName() != "fakeregfile_128x64" for m
     raise RuntimeError(f"expected two fakeregfile_128x64, found {[m.getName() for m in macros]}")
 site_width = tap.getWidth()
 west, east = macros
-west.setOrient("MY")
-west.setLocation(core_box.xMin(), core_box.yMin())
-
-# Mirrored, the macro's pins leave the vertical tracks, so the router finds no way down
-# to M3 or up to M5 from some of them. The west macro moves east by the few nanometres
-# that put an M3 and an M5 track across its pins again.
-tracks = {name: block.findTrackGrid(db.getTech().findLayer(name)).getGridPatternX(0) for name in ("M3", "M5")}
-
-
-def on_tracks(centre):
-    """An M3 and an M5 track within 4 nm of the pin's centre, as on the east macro."""
-    for origin, count, step in tracks.values():
-        offset = (centre - origin) % step
-        if min(offset, step - offset) > 4:
-            return False
-    return True
-
-
-pin_box = next(iterm.getBBox() for iterm in west.getITerms() if iterm.getMTerm().getName() == "rdata_out[0]")
-for shift in range(0, 144):
-    if on_tracks((pin_box.xMin() + pin_box.xMax()) // 2 + shift):
-        break
-else:
-    raise RuntimeError("no shift puts M3 and M5 tracks across the west macro's pins")
-west.setLocation(core_box.xMin() + shift, core_box.yMin())
-east.setOrient("R0")
+# place_macro moves each macro by the few nanometres that put its pins on the routing
+# tracks, which a mirrored kit macro loses. Off the tracks, the detailed router finds no
+# way into some of the stacked pins (DRT-0255).
 east_x = snap_down(core_box.xMax() - east.getMaster().getWidth() - core_box.xMin(), site_width)
-east.setLocation(core_box.xMin() + east_x, core_box.yMin())
+for inst, x, orient in ((west, core_box.xMin(), "MY"), (east, core_box.xMin() + east_x, "R0")):
+    design.evalTclString(f"place_macro -macro_name {{{inst.getName()}}} "
+                         f"-location {{{um(x)} {um(core_box.yMin())}}} -orientation {orient}")
 for inst in macros:
     inst.setPlacementStatus("FIRM")
 

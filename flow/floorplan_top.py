@@ -111,9 +111,10 @@ placements = [(return_buffers[0], west_x, rb_y, "MY"), (return_buffers[1], west_
 desc_x = snap_up(east_x + rb_width + DESC_CHANNEL, X_GRID)
 desc_y = snap_down(height - MARGIN - 2.0 - desc_height, Y_GRID) + MARGIN
 placements.append((descriptor, desc_x, desc_y, "R0"))
+# place_macro puts each macro's pins on the routing tracks, which a mirrored kit macro
+# loses; off the tracks the detailed router finds no way into some of them (DRT-0255).
 for inst, x, y, orient in placements:
-    inst.setOrient(orient)
-    inst.setLocation(to_dbu(x), to_dbu(y))
+    design.evalTclString(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orient}")
     inst.setPlacementStatus("FIRM")
 column_top = max(rb_y + 2 * rb_height, desc_y + desc_height)
 

@@ -18,6 +18,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.20
+# The layers above each macro keep no global-route capacity, so that its pins' nets
+# leave sideways on M4 rather than climbing over the macro's stacked pins, where the
+# detailed router found no path (DRT-0255, run r3).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer {M5 M6} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 write_db $::env(LEVEL_DIR)/8_1_global_route.odb
 
