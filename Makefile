@@ -191,19 +191,22 @@ $(IMAGE): $(TOP)/5_place.odb $(TOP)/stamps/image
 	  $(OPENROAD_PYTHON) flow/layout_image.py $(TOP)/5_place.odb $@ 800)
 
 # Scan chains, clock tree, routing, fill and the layout of each level
-BACKEND_STAGES := 6_chains 7_cts 8_grt 8_route 9_final
+BACKEND_STAGES := 6_chains 7_cts 8_grt 8_route 8_eco 9_final
 CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_PS HOLD_MARGIN_PS DONT_USE_CELLS
 STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
+STAGE_SCRIPTS_8_eco    := flow/eco.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_9_final  := flow/final.tcl flow/load.tcl flow/gds.py
 STAGE_VARIABLES_6_chains := SCAN_CHAINS LOCKUP_CELL
 STAGE_VARIABLES_7_cts    := $(CTS_VARIABLES)
 STAGE_VARIABLES_8_grt    := $(CTS_VARIABLES)
+STAGE_VARIABLES_8_eco    := DONT_USE_CELLS
 STAGE_VARIABLES_9_final  := KLAYOUT_CELL_GDS
 STAGE_SDC_7_cts   := yes
 STAGE_SDC_8_grt := yes
+STAGE_SDC_8_eco := yes
 
 TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
   TOP_GROUP_GATE=u_test_ctrl.u_gate_top
@@ -229,7 +232,11 @@ $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 	$$(call run,$(1)/logs/8_route.log, \
 	  LEVEL_DIR=$(1) $$(OPENROAD) flow/detail_route.tcl)
 
-$(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_route.odb $(1)/stamps/9_final
+$(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
+	$$(call run,$(1)/logs/8_eco.log, \
+	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) flow/eco.tcl)
+
+$(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_eco.odb $(1)/stamps/9_final
 	$$(call run,$(1)/logs/9_final.log, \
 	  LEVEL=$(2) LEVEL_DIR=$(1) $(5) $$(OPENROAD) flow/final.tcl)
 
@@ -243,7 +250,7 @@ $(eval $(call backend,$(LANE),sju_lane,LANE_SDC,$(LANE_SDC_FILES),,,,))
 $(eval $(call backend,$(TOP),sju,TOP_SDC,$(TOP_SDC_FILES),$(TOP_BACKEND_ENV),$(LANE)/reports/chains.json,$(LANE)/sju_lane.lef,$(LANE)/9_final.gds))
 
 # The top's tree and routing read the lane's final views.
-$(TOP)/7_cts.odb $(TOP)/8_grt.odb $(TOP)/9_final.odb: $(LANE)/sju_lane_SS.lib $(LANE)/sju_lane_FF.lib
+$(TOP)/7_cts.odb $(TOP)/8_grt.odb $(TOP)/8_eco.odb $(TOP)/9_final.odb: $(LANE)/sju_lane_SS.lib $(LANE)/sju_lane_FF.lib
 $(LANE)/sju_lane_SS.latency: $(LANE)/sju_lane_SS.lib
 $(TOP)/9_final.gds: $(LANE)/9_final.gds
 $(LANE)/reports/chains.json: $(LANE)/6_chains.odb

@@ -159,14 +159,16 @@ set_input_delay {*}$scan_in_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_out_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan_out_clock -min 0 [get_ports scan_out*]
 
-# Outside shift a lane's scan inputs reach only scan inputs of flip-flops whose scan
+# Outside shift the lanes' scan pins reach only scan inputs of flip-flops whose scan
 # enable is held low, so no data passes along the chains. The lane's timing view has no
-# modes and keeps those arcs, and each segment's lockup latch launches on the falling
-# edge, so the paths into the lanes' scan inputs are cut here. Sign-off's equivalence
-# check proves each lane equal to its RTL with the scan enable low, where scan_in drives
+# modes and keeps those arcs, the kit's scan flip-flop keeps an SI check that no enable
+# condition removes, and each lane segment's lockup latch launches on the falling edge,
+# so the paths through the lanes' scan pins are cut here. Sign-off's equivalence checks
+# prove each level equal to its RTL with the scan enables low, where the scan pins drive
 # nothing.
 if {$top_mode ne "shift"} {
   set_false_path -through [get_pins u_lane*/scan_in*]
+  set_false_path -through [get_pins u_lane*/scan_out*]
 }
 
 # resets and scan enable

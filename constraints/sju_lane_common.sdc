@@ -93,13 +93,13 @@ set_output_delay {*}$lane_clock -min 0 $other_outputs
 # In shift the lane's segments pass to and from lockup latches and pins at the top, and
 # the 5 ns shift cycle is split evenly. Outside shift the scan outputs, which the lockup
 # latches drive from the falling edge, reach only scan inputs that a low scan enable
-# shuts off, so they get the whole cycle.
+# shuts off, so they keep only 100 ps outside the lane.
 if {$lane_mode eq "shift"} {
   set scan_input_budget 2500
   set scan_output_budget 2500
 } else {
   set scan_input_budget 500
-  set scan_output_budget 0
+  set scan_output_budget 100
 }
 set_input_delay {*}$lane_clock -max $scan_input_budget $scan_inputs
 set_input_delay {*}$lane_clock -min 0 $scan_inputs

@@ -373,9 +373,11 @@ Floorplan
 
 The die is a 2.5:1 rectangle. It was first sized at 390 by 156 um for lanes
 of 65 by 130 um. With clock gates a lane has about 4,500 um2 of cells after
-scan replacement, 12% over the plan (see Units and sizes), so at the 54%
-utilization target each lane is 71.3 by 139.9 um and the die 409.1 by
-163.6 um (run r2). The outline is fixed at RTL freeze.
+scan replacement, 12% over the plan (see Units and sizes). The clock tree,
+timing repair and hold buffers add about a tenth to that (run r3), and the
+54% utilization target is the finished lane's, so each lane is 73.9 by
+145.8 um and the die 423.9 by 169.6 um (run r4). This outline is fixed at
+RTL freeze.
 
 The four lanes stand in a row along the south edge, lanes 0 and 1 west of a
 central column and lanes 2 and 3 east of it, unmirrored. Each lane has its
@@ -383,17 +385,18 @@ wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
 north edge. A south channel of 11.9 um runs between the lanes and the die
 edge, and a north channel of 11.9 um carries job setup, requests, BIST and
 scan to the column. The gaps between lanes, and between lanes and the column,
-are 4.3 to 5.7 um. The height adds up to 139.9 + 2 x 11.9 = 163.6 um.
+are 4.3 to 7.9 um. The height adds up to 145.8 + 2 x 11.9 = 169.6 um.
 
-The central column is 112.8 um wide. The AXI R and AR registers sit at the
+The central column is 117.1 um wide. The AXI R and AR registers sit at the
 south edge next to their pins. Above them, from y = 11.9 to 105.5 um, the four
 return-buffer memories stand in two columns of two around a 12 um spine. The
 west column is mirrored (MY), so both columns face their pins, which the kit
 puts on one edge, toward the spine. The descriptor memory may not be turned,
 and upright (16.7 by 84 um) it does not fit above the return buffers: that
 stack would need about 195 um of height. It stands instead east of the
-return-buffer stack at the column's north end, R0 at x = 238.5 um and y =
-77.2 um, with its pins toward a 6 um logic channel. The fetch engine,
+return-buffer stack at the column's north end, R0 at x = 245.8 um and y =
+83.2 um, with its pins toward a 6 um logic channel. Every macro is placed with
+``place_macro``, which puts its pins on the routing tracks. The fetch engine,
 descriptor queue, registers and test controller fill the rest of the column.
 
 The west refill bus leaves the spine for lanes 0 and 1 and the east one for
@@ -419,14 +422,25 @@ stand right under the lane's own ``join_`` pins.
    * - ``join2_*``, ``join3_*``
      - 306 each
 
-This is the combine unit's frozen order. The 1,774 south pins fit the 409 um
+This is the combine unit's frozen order. The 1,774 south pins fit the 424 um
 edge with room to spare on M5, whose pitch is 48 nm. Clocks, resets, ``irq``,
 test and scan pins go on the north edge. A lane's south edge carries 565 pins
-in 71 um and its north edge 337, all on M5.
+in 74 um and its north edge 337, all on M5.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 The south channel holds 247 M4 and 185 M6 tracks in 11.9 um, enough for the
-259 wires of a refill bus with the power straps taken out.
+259 wires of a refill bus with the power straps taken out. Global routing of
+the top needs most of them. With a lane's derating of the tracks for pin
+access it overflowed there and over the south edges of the lanes, and with 5
+to 20% it routed without overflow (run r4).
+
+RTL freeze
+----------
+
+The RTL is frozen from run r4 on, with the outline above and a lane
+utilization of 54% at the floorplan (52.9% by sign-off's count of the routed
+lane, run r4). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Power
 -----

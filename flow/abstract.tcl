@@ -6,6 +6,25 @@ set output_dir $::env(VIEW_DIR)
 if {$::env(VIEW) eq "lef"} {
   read_db $::env(LEVEL_DIR)/$::env(INPUT_DB)
   write_abstract_lef -bloat_occupied_layers $output_dir/$block_name.lef
+
+  # The obstructions cover the whole block on every layer. The occupied area grows with
+  # routing, and the top, placed from the placed lane's abstract, must see the routed
+  # lane's.
+  set path $output_dir/$block_name.lef
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set whole [format "RECT  0 0 %g %g ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "no OBS section in $path"
+  }
+  set obstructions [regsub -all {RECT\s+[-0-9.e]+ [-0-9.e]+ [-0-9.e]+ [-0-9.e]+ ;} [string range $text $start end] $whole]
+  set handle [open $path w]
+  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  close $handle
   exit
 }
 

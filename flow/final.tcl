@@ -1,10 +1,11 @@
 # Fill, the final database, its netlist and parasitics
-set ::env(INPUT_DB) 8_route.odb
+set ::env(INPUT_DB) 8_eco.odb
 source $::env(FLOW_DIR)/load.tcl
 set reports $::env(LEVEL_DIR)/reports
 
 # Every row is filled, and the taps stay.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers of each Vt flavour, so that every gap gets one of its neighbours' implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -43,3 +43,42 @@ proc report_stage_timing {file parasitics} {
   close $handle
   puts [exec cat $file]
 }
+
+# Routing layers and global-route capacity of the level
+proc setup_routing {} {
+  if {$::env(LEVEL) eq "sju_lane"} {
+    set top_layer M6
+  } else {
+    set top_layer M7
+  }
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_wire_rc -clock -layer M5
+
+  # In a lane M2 and M3 carry the cells' pin access, so they keep more of their tracks
+  # free. The top's channels carry long buses past few cells and need the tracks.
+  if {$::env(LEVEL) eq "sju_lane"} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-$top_layer 0.20
+  } else {
+    set_global_routing_layer_adjustment M2 0.20
+    set_global_routing_layer_adjustment M3 0.10
+    set_global_routing_layer_adjustment M4-$top_layer 0.05
+  }
+  # In a lane the layers above each macro keep no global-route capacity, so that its pins'
+  # nets leave sideways on M4 rather than climbing over the macro's stacked pins, where the
+  # detailed router found no path (DRT-0255, run r3). The top needs those layers over its
+  # memories for the column's own wiring.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$::env(LEVEL) ne "sju_lane" || ![string match fake* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    foreach layer {M5 M6} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
+}

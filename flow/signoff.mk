@@ -45,3 +45,14 @@ chain-doc-bad: $(LANE)/5_place.odb $(TOP)/9_final.odb
 	! $(OPENROAD_PYTHON) scripts/chain_doc.py $(LANE)/5_place.odb $(TOP)/9_final.odb build/scan_chains_bad.rst \
 	  > build/chain_doc_bad.log 2>&1
 	grep 'lane chain [0-9]*: net .* feeds 0 chain cells' build/chain_doc_bad.log
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: final-lane final-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sju_lane $(HANDOFF)/sju $(HANDOFF)/constraints
+	cp $(LANE)/sju_lane.lef $(LANE)/sju_lane_SS.lib $(LANE)/sju_lane_TT.lib $(LANE)/sju_lane_FF.lib \
+	  $(LANE)/9_final.gds $(LANE)/9_final.v $(LANE)/9_final.spef $(HANDOFF)/sju_lane/
+	cp $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/sju/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cd $(HANDOFF) && sha256sum $$(find . -type f | sort) > MANIFEST

@@ -80,3 +80,13 @@ record beside this file.
      - -
      - -
      - -
+   * - r3
+     - d41cd0e
+     - sju_lane
+     - global route; detailed routing stopped (DRT-0255)
+     - +20.8
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 4,865.9

@@ -52,7 +52,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -88,6 +88,11 @@ reason = "scan flops and the lane's chain segments are inserted after synthesis"
 what = "latch"
 names = ["*lockup*"]
 reason = "each chain segment ends on a lockup latch on the lane clock, so that the next group in the chain, which shifts 1 ns earlier, captures the old value"
+
+[[allow]]
+what = "unread_input"
+names = ["js_data[3]", "js_data[4]", "js_data[5]", "js_data[6]", "js_data[7]", "js_data[8]", "js_data[9]", "js_data[10]", "js_data[11]", "js_data[12]", "js_data[13]", "js_data[14]", "js_data[15]"]
+reason = "the lane counts a fiber's blocks from the setup beat's blocks field, and of its length reads only bits 2:0, which give the filled words of the last block"
 
 # crossings
 [[crossing]]
