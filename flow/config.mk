@@ -69,7 +69,7 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_LEAD_PS := 40
-export HOLD_MARGIN_PS := 5
+export HOLD_MARGIN_PS := 10
 
 # Layout streaming
 export KLAYOUT_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

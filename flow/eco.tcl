@@ -17,6 +17,19 @@ foreach corner {slow fast} {
 }
 report_stage_timing $reports/eco_before.txt extracted
 
+# A routed database with nothing to mend passes through unchanged.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::worst_slack_cmd max]
+puts "extracted: $slew_misses slew and $cap_misses capacitance misses, worst setup [expr {1e12 * $setup_slack}] ps, hold [expr {1e12 * $hold_slack}] ps"
+if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
+  puts "nothing to mend"
+  write_db $::env(LEVEL_DIR)/8_eco.odb
+  file delete $spef
+  exit
+}
+
 # Each net's pins and their places, to find the nets that the edits touch
 proc net_signature {net} {
   set pins {}

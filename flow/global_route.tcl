@@ -13,7 +13,7 @@ write_db $::env(LEVEL_DIR)/8_1_global_route.odb
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 detailed_placement

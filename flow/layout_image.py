@@ -3,11 +3,13 @@
 Usage: openroad -python -exit flow/layout_image.py DATABASE PNG WIDTH_PIXELS
 """
 
-import struct
+import os
 import sys
-import zlib
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import write_png  # noqa: E402
 
 COLOURS = {"background": (255, 255, 255), "cells": (150, 150, 150), "taps": (200, 200, 200),
            "memories": (48, 100, 180), "lanes": (232, 216, 176), "lane_edges": (128, 96, 32),
@@ -56,11 +58,4 @@ for bterm in block.getBTerms():
         for box in pin.getBoxes():
             fill(box, COLOURS["pins"])
 
-raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
-chunk = lambda kind, data: struct.pack(">I", len(data)) + kind + data + \
-    struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-with open(sys.argv[2], "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(sys.argv[2], pixels)

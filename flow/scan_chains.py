@@ -76,13 +76,33 @@ def free_output_port(name):
     return net
 
 
+buffer_master = db.findMaster(os.environ.get("SCAN_PORT_BUFFER", "BUFx2_ASAP7_75t_L"))
+
+
+def port_buffer(name, port_name, input_net, output_net):
+    """A buffer beside a chain port, which sign-off wants at every port that switches and
+    which drives the wire between the port and the chain."""
+    box = bterm_net(port_name).getBBox()
+    core_box = block.getCoreArea()
+    x = min(max(box.xMin(), core_box.xMin()), core_box.xMax() - buffer_master.getWidth())
+    y = min(max(box.yMin(), core_box.yMin()), core_box.yMax() - buffer_master.getHeight())
+    buffer = odb.dbInst.create(block, buffer_master, name)
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    buffer.findITerm("A").connect(input_net)
+    buffer.findITerm("Y").connect(output_net)
+    return buffer
+
+
 def chain_input_net(index):
     if level == "sju_lane":
         net = bterm_net(f"scan_in[{index}]").getNet()
         if net is None:
             net = odb.dbNet.create(block, f"scan_in_net_{index}")
             bterm_net(f"scan_in[{index}]").connect(net)
-        return net
+        buffered = odb.dbNet.create(block, f"scan_in_buffered_{index}")
+        port_buffer(f"scan_in_buffer_{index}", f"scan_in[{index}]", net, buffered)
+        return buffered
     iterm = block.findInst("u_lane0").findITerm(f"scan_out[{index}]")
     if iterm.getNet() is None:
         iterm.connect(odb.dbNet.create(block, f"lane0_scan_out_net_{index}"))
@@ -163,10 +183,21 @@ for index, length in enumerate(lengths):
         lockup.setPlacementStatus("PLACED")
         lockup.findITerm("D").connect(previous)
         lockup.findITerm("CLK").connect(clock_net)
-        lockup.findITerm("Q").connect(output)
+        latched = odb.dbNet.create(block, f"scan_lockup_net_{index}")
+        lockup.findITerm("Q").connect(latched)
+        port_buffer(f"scan_out_port_buffer_{index}", f"scan_out[{index}]", latched, output)
         record.update(flops=[flop.getName() for flop in segment], length=length,
                       lockup=lockup.getName())
     else:
+        # Placement buffered the inputs that reached cells; a port that meets only lane 3's
+        # pin gets its buffer here.
+        port_net = bterm_net(f"scan_in[{index}]").getNet()
+        lane3 = block.findInst("u_lane3").findITerm(f"scan_in[{index}]")
+        if port_net is not None and lane3.getNet() == port_net:
+            lane3.disconnect()
+            buffered = odb.dbNet.create(block, f"scan_in_buffered_{index}")
+            lane3.connect(buffered)
+            port_buffer(f"scan_in_buffer_{index}", f"scan_in[{index}]", port_net, buffered)
         # The last top flop drives the port through a buffer, so that its QN net does not
         # also carry the port's wire.
         buffer = odb.dbInst.create(block, db.findMaster("BUFx2_ASAP7_75t_L"), f"scan_out_buffer_{index}")

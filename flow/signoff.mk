@@ -40,11 +40,12 @@ chain-doc: $(LANE)/9_final.odb $(TOP)/9_final.odb
 	$(OPENROAD_PYTHON) scripts/chain_doc.py $(LANE)/9_final.odb $(TOP)/9_final.odb build/scan_chains.rst
 	diff doc/scan_chains.rst build/scan_chains.rst
 
-# A lane whose chains were never stitched must be refused.
+# A lane whose chains were never stitched must be refused: its scan outputs still hang on
+# the ties that the RTL gives them.
 chain-doc-bad: $(LANE)/5_place.odb $(TOP)/9_final.odb
 	! $(OPENROAD_PYTHON) scripts/chain_doc.py $(LANE)/5_place.odb $(TOP)/9_final.odb build/scan_chains_bad.rst \
 	  > build/chain_doc_bad.log 2>&1
-	grep 'lane chain [0-9]*: net .* feeds 0 chain cells' build/chain_doc_bad.log
+	grep '^FAIL lane chain [0-9]*: chain passes .*(TIELO' build/chain_doc_bad.log
 
 # Hand-off views for chip integration
 HANDOFF := build/handoff
@@ -56,3 +57,13 @@ handoff: final-lane final-top
 	cp $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/sju/
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	cd $(HANDOFF) && sha256sum $$(find . -type f | sort) > MANIFEST
+
+# IR-drop maps of both cases at both levels, from the sign-off runs' pin voltages
+IR_CONFIGS := sju_lane sju_lane-shift sju sju-shift
+.PHONY: ir-maps
+ir-maps:
+	@for config in $(IR_CONFIGS); do for net in VDD VSS; do \
+	  csv=build/signoff/$$config/ir/$$net.voltage.csv; \
+	  test -f $$csv || { echo "no $$csv"; exit 1; }; \
+	  python3 scripts/ir_map.py $$csv runs/img/ir_$${config}_$$net.png 200 0.7 || exit 1; \
+	done; done

@@ -90,3 +90,23 @@ record beside this file.
      - 0
      - -
      - 4,865.9
+   * - r4
+     - cc1c55c
+     - sju_lane
+     - routed, GDS, whole sign-off runs (extracted, sign-off's figures)
+     - +40.1
+     - 0
+     - -5.8 (FF)
+     - 0
+     - 0
+     - 4,842.3
+   * - r4
+     - cc1c55c
+     - sju
+     - global route (lane views from the lane's global route)
+     - -344.5 (tree, before the scan-pin cut)
+     - -9,184.9
+     - +2.1
+     - 0
+     - -
+     - 2,731.2

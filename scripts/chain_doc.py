@@ -4,6 +4,7 @@ Usage: openroad -python -no_splash -exit scripts/chain_doc.py LANE_ODB TOP_ODB O
 Exits 1 when a chain breaks, changes group without a lockup latch, or is unbalanced.
 """
 
+import os
 import sys
 
 from openroad import Design, Tech
@@ -13,62 +14,73 @@ PHASE_NS = {"shift_top": 0, "shift_lane0": 1, "shift_lane1": 2, "shift_lane2": 3
 MAX_LENGTH = 240
 
 
+designs = []
+
+
 def load(path):
+    """The block of a database; its design is kept, since the block lives only as long."""
     tech = Tech()
     design = Design(tech)
     design.readDb(path)
+    designs.append((tech, design))
     return design.getBlock()
 
 
-def next_sink(net, where):
-    """The one scan input, lockup latch, port or lane pin that a chain net feeds."""
-    sinks = []
-    for iterm in net.getITerms():
-        pin = iterm.getMTerm().getName()
-        master = iterm.getInst().getMaster().getName()
-        if pin == "SI" or (master.startswith("DLL") and pin == "D") or \
-                (master == "sju_lane" and pin.startswith("scan_in")) or \
-                (master.startswith("BUF") and iterm.getInst().getName().startswith("scan_out_buffer")):
-            sinks.append(iterm)
-    ports = [bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
-    if len(sinks) + len(ports) != 1:
-        raise RuntimeError(f"{where}: net {net.getName()} feeds {len(sinks)} chain cells and {len(ports)} ports")
-    return sinks[0] if sinks else ports[0]
+def driver(net, where):
+    """The instance pin or port that drives a net."""
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    if len(drivers) + len(ports) != 1:
+        raise RuntimeError(f"{where}: net {net.getName()} has {len(drivers)} drivers and {len(ports)} input ports")
+    return drivers[0] if drivers else ports[0]
 
 
-def trace_segment(block, net, where):
-    """Follows a chain from a net to the port or lane pin where the level's segment ends."""
+def trace_back(net, where):
+    """Follows a chain backwards from a net, through buffers, to the port or lane pin where
+    the level's segment starts. Returns the flip-flops and lockup latches in shift order."""
     flops, lockups = [], []
     while True:
-        sink = next_sink(net, where)
-        if not hasattr(sink, "getInst"):
-            return flops, lockups, sink.getName()
-        inst = sink.getInst()
+        source = driver(net, where)
+        if not hasattr(source, "getInst"):
+            return flops[::-1], lockups[::-1], source.getName()
+        inst = source.getInst()
         master = inst.getMaster().getName()
         if master == "sju_lane":
-            return flops, lockups, f"{inst.getName()}/{sink.getMTerm().getName()}"
+            return flops[::-1], lockups[::-1], f"{inst.getName()}/{source.getMTerm().getName()}"
         if master.startswith("SDFH"):
             flops.append(inst.getName())
-            net = inst.findITerm("QN").getNet()
+            net = inst.findITerm("SI").getNet()
         elif master.startswith("DLL"):
             lockups.append(inst.getName())
-            net = inst.findITerm("Q").getNet()
+            net = inst.findITerm("D").getNet()
+        elif master.startswith(("BUF", "HB")):
+            net = inst.findITerm("A").getNet()
         else:
-            net = inst.findITerm("Y").getNet()
+            raise RuntimeError(f"{where}: chain passes {inst.getName()} ({master})")
         if net is None:
-            raise RuntimeError(f"{where}: chain ends open after {inst.getName()}")
+            raise RuntimeError(f"{where}: chain starts open at {inst.getName()}")
 
+
+def report_failure(kind, value, trace):
+    """A broken chain is a finding, printed as such, not a crash."""
+    if issubclass(kind, RuntimeError):
+        print(f"FAIL {value}")
+        sys.exit(1)
+    sys.__excepthook__(kind, value, trace)
+
+
+sys.excepthook = report_failure
 
 lane_block = load(sys.argv[1])
 lane_chains = {}
 for bterm in lane_block.getBTerms():
     name = bterm.getName()
-    if not name.startswith("scan_in["):
+    if not name.startswith("scan_out["):
         continue
-    index = int(name[8:-1])
-    flops, lockups, end = trace_segment(lane_block, bterm.getNet(), f"lane chain {index}")
-    if end != f"scan_out[{index}]":
-        raise RuntimeError(f"lane chain {index} ends at {end}")
+    index = int(name[9:-1])
+    flops, lockups, start = trace_back(bterm.getNet(), f"lane chain {index}")
+    if start != f"scan_in[{index}]":
+        raise RuntimeError(f"lane chain {index} starts at {start}")
     if len(lockups) != 1:
         raise RuntimeError(f"lane chain {index} has {len(lockups)} lockup latches, expected one at its end")
     lane_chains[index] = (len(flops), lockups[0])
@@ -76,16 +88,17 @@ for bterm in lane_block.getBTerms():
 top_block = load(sys.argv[2])
 rows = []
 for index in sorted(lane_chains):
-    net = top_block.findBTerm(f"scan_in[{index}]").getNet()
-    for lane in (3, 2, 1, 0):
-        sink = next_sink(net, f"chain {index}")
-        expected = (f"u_lane{lane}", f"scan_in[{index}]")
-        if not hasattr(sink, "getInst") or (sink.getInst().getName(), sink.getMTerm().getName()) != expected:
-            raise RuntimeError(f"chain {index} does not enter u_lane{lane} at scan_in[{index}]")
-        net = sink.getInst().findITerm(f"scan_out[{index}]").getNet()
-    flops, lockups, end = trace_segment(top_block, net, f"chain {index}")
-    if end != f"scan_out[{index}]" or lockups:
-        raise RuntimeError(f"chain {index} ends at {end} with {len(lockups)} top lockup latches")
+    flops, lockups, start = trace_back(top_block.findBTerm(f"scan_out[{index}]").getNet(), f"chain {index}")
+    if start != f"u_lane0/scan_out[{index}]" or lockups:
+        raise RuntimeError(f"chain {index} starts its top segment at {start} with {len(lockups)} top lockup latches")
+    for lane, earlier in ((0, 1), (1, 2), (2, 3)):
+        _, _, start = trace_back(top_block.findInst(f"u_lane{lane}").findITerm(f"scan_in[{index}]").getNet(),
+                                 f"chain {index}")
+        if start != f"u_lane{earlier}/scan_out[{index}]":
+            raise RuntimeError(f"chain {index} enters u_lane{lane} from {start}")
+    _, _, start = trace_back(top_block.findInst("u_lane3").findITerm(f"scan_in[{index}]").getNet(), f"chain {index}")
+    if start != f"scan_in[{index}]":
+        raise RuntimeError(f"chain {index} enters u_lane3 from {start}")
     lane_length, lockup = lane_chains[index]
     rows.append((index, lane_length, len(flops), 4 * lane_length + len(flops), lockup))
 
@@ -102,8 +115,8 @@ lane_total = sum(row[1] for row in rows)
 top_total = sum(row[2] for row in rows)
 with open(sys.argv[3], "w") as out:
     out.write(f"""..
-   Generated by scripts/chain_doc.py from the final databases of sju_lane and sju;
-   do not edit.
+   Generated by scripts/chain_doc.py from {os.path.basename(sys.argv[1])} of sju_lane and
+   {os.path.basename(sys.argv[2])} of sju; do not edit.
 
 Scan chains and shift groups
 ============================
@@ -163,3 +176,4 @@ for problem in problems:
     print(f"FAIL {problem}")
 print(f"{len(rows)} chains, lengths {min(lengths)} to {max(lengths)}, wrote {sys.argv[3]}")
 sys.exit(1 if problems else 0)
+

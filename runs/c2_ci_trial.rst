@@ -1,0 +1,20 @@
+c2: CI on a clean clone after the first full pass
+=================================================
+
+``bash .ci/run`` on a fresh clone of commit cc1c55c, with CI=true, an empty
+HOME and the machine's environment, as CI runs it, while the lane and top
+runs of r4 and r5 used the other cores. It took about 20 minutes, the lane's
+placement (now with the larger floorplan and the macros on their tracks) the
+longest step.
+
+.. code-block:: text
+
+   PASS checks_sju (407 s)
+   PASS checks_sju_lane (169 s)
+   PASS early_sju (88 s)
+   PASS early_sju_lane (84 s)
+   PASS floorplan_rejects_bad_lane (1 s)
+   PASS floorplan_sju_lane (3 s)
+   PASS place_sju_lane (881 s)
+   PASS synth_sju (81 s)
+   8 passed, 0 failed

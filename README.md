@@ -8,89 +8,101 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Placed top level, run r2](runs/img/sju_placed_r2.png)
+![Top level after its clock tree, run r4](runs/img/sju_tree_r4.png)
 
-The picture shows the placed top of run r2: the four lanes (tan) along the
-south edge, the return-buffer and descriptor memories (blue) in the central
-column, and the top's own cells (grey) around them.
+The picture shows the top of run r4 after its clock tree: the four hardened
+lanes (tan) along the south edge, the return-buffer and descriptor memories
+(blue) in the central column, and the top's own cells (grey) around them.
 
-**Status: not signed off.** The RTL, bench, constraints and flow through
-placement exist at full size for both levels. Clock trees, routing, GDS and
-a whole sign-off run come next. Figures below are from commit `dee0bab`
-(placement, run r2) and commit `ce79ed7` (bench and mutants, run b1) unless
-a row says otherwise.
+**Status: not signed off.** The RTL is frozen (run r4, see the
+specification's Floorplan section). The lane is built from RTL to GDS and has
+whole sign-off runs in both IR cases; they fail on the items in
+`signoff/pending`. The top is built through its clock tree and global routing
+without overflow; detailed routing, its GDS and its sign-off runs are open.
+Figures are from run r4 at commit `cc1c55c` unless a row names another run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | lane +135.4 ps, top +98.4 ps at placement, ideal clocks | r2 |
-| Register clock | 500 MHz, synchronous 2:1 | constrained, timed at placement | r2 |
-| Hold | 10 ps uncertainty, WNS >= 0 | lane +9.6 ps, top +9.8 ps at placement, ideal clocks | r2 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1 |
-| Lane cells | about 26,000 (lock: 52,000) | 28,411 at synthesis, 29,423 placed | r2 |
-| Top's own cells | about 16,000 (lock: 32,000) | 14,508 at synthesis, 19,215 placed | r2 |
-| Placed cells, whole unit | about 120,000 | 136,907 | r2 |
-| SLVT share | at most 35% of cells | lane 17.6%, top 12.7% placed | r2 |
-| Lane utilization | 54% | 53.4% | r2 |
-| Outline | 2.5:1 | 409.1 x 163.6 um (2.5:1) | r2 |
-| Top channels | at most 12 um | 11.9 um channels, gaps 1.2 to 5.7 um | r2 |
-| Macro orientation | R0, R180, MX, MY | all R0 or MY | r2 |
-| Clock gating | full scan with clock gating | 70 gates over 4,255 of 6,601 lane flip-flops, 47 over 2,188 of 3,341 at the top | r2 |
-| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
-| Static IR drop | 3% at 1.25 x peak, 2.0% top and 0.4% lane | not measured | |
-| Mutants | 85% of 30, 70% of 20 control | met at both levels, 7 survivors | b1 |
-| Coverage | 90% lines and branches | met at both levels | b1 |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| Lane setup, SS (func, shift, bist) | WNS >= 0 | +40.1, +243.8, +40.1 ps (sign-off, extracted) | r4 |
+| Lane hold, FF (every mode) | WNS >= 0 | -5.8 ps on 60 chain inputs, miss | r4 |
+| Lane hold, SS and TT | WNS >= 0 | +2.4 and +2.6 ps | r4 |
+| Top setup and hold | WNS >= 0 | not measured on a routed top; -344.5 ps after the tree before the scan-pin paths were cut | r4 |
+| Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1, unchanged in r4's bench run |
+| Lane cells | about 26,000 (lock: 52,000) | 25,355 logic cells in the final netlist, 31,062 placed | r4 |
+| Top's own cells | about 16,000 (lock: 32,000) | 19,834 placed after the tree | r4 |
+| SLVT share | at most 35% of cells | lane 17.1%, top 14.3% (after the tree) | r4 |
+| Hold buffers | under 8% of cell area | lane 3.29%, top 6.46% (after the tree) | r4 |
+| Lane utilization | 54% | 52.9% routed (target script and sign-off); 53.7% placed with the growth allowance | r4 |
+| Outline | 2.5:1 | 423.90 x 169.56 um (2.500:1) | r4 |
+| Top channels | at most 12 um | 11.88 um widest | r4 |
+| South-edge pin order | the combine unit's order | 1,774 pins in order | r4 |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r4 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.32% (VSS), 0.31% (VDD); top not run | r4 |
+| Static IR drop, shift case | as above | lane run stopped on the power period check (fixed since); top not run | r4 |
+| Lane DRC, LVS | clean | 0 violations (16,057 stock markers), LVS clean | r4 |
+| Top DRC, LVS | clean | no GDS yet | |
+| Mutants | 85% of 30, 70% of 20 control | met at both levels | r4 (lane), b1 |
+| Coverage | 90% lines and branches | met at both levels, in CI | r4 (lane), c2 |
+
+Our own checks on run r4's lane netlist with the top's netlist after its
+tree: the scan shift through all 128 chains, the BIST of all 13 macros (and
+its planted faults), and the four-state reset all pass; the targets script
+passes 12 of 15 (lane utilization 1.1 points under, the two IR sums not
+measured without a top run).
 
 ## Work items
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, reference model, bench cases | closed |
-| RTL of every unit at full size, `LEAF_DEPTH` 4 | closed |
+| RTL of every unit at full size, `LEAF_DEPTH` 4 | closed, frozen |
 | Self-checking bench, 12 runs, passes at both levels | closed |
-| Constraints for func, shift and bist at both levels | closed, early sign-off passes |
+| Constraints for func, shift and bist at both levels | closed |
 | Flow through placement at both levels, CI | closed |
-| Second review's cases (header beat, capture pulse, `job_done` after outstanding reads, upright macros, `LEAF_DEPTH` 4 or 5) | in the specification and RTL; load-capture-unload simulation open |
-| Scan chains, clock trees, routing, GDS, whole sign-off runs, IR | open |
-| Clock gates inferred at both levels, stages rebuilt by content | closed |
+| Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
+| Clock trees with macro and lane balancing | closed at both levels |
+| Lane routing, GDS, views, sign-off in both IR cases | runs done; misses in `signoff/pending` |
+| Top detailed routing, GDS, sign-off | open |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; flat timing needs the routed top |
+| Hand-off views (`make handoff`) | written; needs the top's GDS |
 
 ## Open items and known weaknesses
 
-- The lane is 9% over its planned cells and the die grew from the planned
-  390 x 156 um to 409.1 x 163.6 um. Registers whose synchronous reset
-  overrides their enable are not gated by the synthesis tool.
-- One placement buffer at the top drives a pin at 333 ps of slew against the
-  320 ps limit (run r2).
+- The top is not routed in detail. Its global routing needs the lower track
+  derating of run r4, and the first try with the lanes' settings left 69,181
+  overflows in the south channel, where the refill buses run to the lanes'
+  south pins.
+- The top's tree and routing in r4 used lane timing views written from the
+  lane's global-route database, whose mean register latency is 21.8 ps below
+  the routed lane's. They are rebuilt from the final lane by `make signoff`.
+- The lane misses hold at FF by 5.8 ps on chain inputs, has 46 slew misses
+  and 152 unbuffered chain ports, and one clock pin at 70 ps of slew at TT
+  (run r4). The routed-database ECO stage stopped in detailed routing with
+  broken connectivity on 126 nets; the chain ports now get buffers when the
+  chains are stitched, and hold repair keeps a 10 ps margin, in a rerun of
+  the lane (run r5) that is not finished at this commit.
+- The `rtl` check finds 358 RTL registers without a partner in the netlist,
+  so their fan-out fails to match, while `equiv` proves the final netlist
+  equal to the synthesized one and the bench passes on both netlists.
 - Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle stall
   while two refill credits let the return buffer drain at one beat in five
   cycles.
-- The internal scan enable is held constant in each timing mode. Its change
-  between shift and capture has eight idle cycles by construction of the test
-  controller, but that transition is not timed, and capture is not yet a
-  timing mode of its own.
-- Mutant survivors, default draw at commit 36bed49: 27 of 30 and 19 of 20
-  caught at the top, 29 of 30 and 20 of 20 in the lane. The tree-compare
-  slice survivor is now caught by the `slices` case, and the prefetch
-  slot-filled one by the existing `intersect` run. Five remain, none visible
-  at the ports as the specification stands: the lane BIST engine writing
-  zeros while idle (its memory is don't-care and BIST is left only through
-  reset), the descriptor BIST's fail flag stuck at 0 (no bench input can make
-  a memory fail; the netlist BIST simulation with a planted fault is to cover
-  it), the order of job setup among waiting lanes (free), one fewer AR in
-  flight in the fetch engine (the specification gives no AR issue rate; the
-  workload still measures 3,969), and the lane BIST select's lost reset (its
-  source is cleared a cycle earlier). A `--seed 2` draw found that `job_done`
-  waiting for late reads was tested only in lane 0 and that an error beat
-  followed at once by another leaf's beat was untested; the `errors` and
-  `errorburst` cases now cover both. A position counter's bits 11 to 15 need
-  fibers over 2,048 coordinates and stay untested.
-- The assertion in `rtl/lane/sju_refill_input.sv` fires at the first edge
-  from a random start, because its guard is an unreset register then. No
-  sign-off run shows it (benches start from a known state, netlists carry no
-  assertions).
-- Every check that needs a routed database is in `signoff/pending`.
+- The internal scan enable is held constant in each timing mode and capture
+  is not a timing mode of its own. The netlist scan simulation runs one
+  load-capture-unload sequence, but compares no captured value with a model.
+- Registers whose synchronous reset overrides their enable are not gated by
+  the synthesis tool.
+- Mutant survivors at the top (default draw at 36bed49): the lane BIST engine
+  writing zeros while idle, the descriptor BIST's fail flag stuck at 0 (the
+  netlist BIST simulation now catches a planted descriptor fault), the free
+  order of job setup among waiting lanes, one fewer AR in flight, and the lane
+  BIST select's lost reset. A position counter's bits 11 to 15 need fibers
+  over 2,048 coordinates and stay untested.
+- The assertion in `rtl/lane/sju_refill_input.sv` fires at the first edge from
+  a random start, because its guard is an unreset register then.
 
 ## Using the repository
 
