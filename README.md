@@ -80,10 +80,13 @@ measured without a top run).
   the routed lane's. They are rebuilt from the final lane by `make signoff`.
 - The lane misses hold at FF by 5.8 ps on chain inputs, has 46 slew misses
   and 152 unbuffered chain ports, and one clock pin at 70 ps of slew at TT
-  (run r4). The routed-database ECO stage stopped in detailed routing with
-  broken connectivity on 126 nets; the chain ports now get buffers when the
-  chains are stitched, and hold repair keeps a 10 ps margin, in a rerun of
-  the lane (run r5) that is not finished at this commit.
+  (run r4). The chain ports now get buffers when the chains are stitched,
+  and hold repair keeps a 10 ps margin. With these the lane's rerun (run r5)
+  routed with no router violations and an extracted hold of -0.8 ps at SS in
+  the flow's view, and has no sign-off run yet. The routed-database ECO
+  stage stopped in both runs in detailed routing ("checkConnectivity break"
+  after `global_route -end_incremental`), so `make signoff` does not yet
+  reach GDS through it when a routed lane needs mending.
 - The `rtl` check finds 358 RTL registers without a partner in the netlist,
   so their fan-out fails to match, while `equiv` proves the final netlist
   equal to the synthesized one and the bench passes on both netlists.
