@@ -110,3 +110,13 @@ record beside this file.
      - 0
      - -
      - 2,731.2
+   * - r5
+     - b566451
+     - sju_lane
+     - routed, GDS, whole sign-off runs (extracted, sign-off's figures)
+     - +27.1
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 4,951.0

@@ -16,36 +16,39 @@ lanes (tan) along the south edge, the return-buffer and descriptor memories
 
 **Status: not signed off.** The RTL is frozen (run r4, see the
 specification's Floorplan section). The lane is built from RTL to GDS and has
-whole sign-off runs in both IR cases; they fail on the items in
+whole sign-off runs in both IR cases (run r5); they stay open on the items in
 `signoff/pending`. The top is built through its clock tree and global routing
 without overflow; detailed routing, its GDS and its sign-off runs are open.
-Figures are from run r4 at commit `cc1c55c` unless a row names another run.
+Lane figures are from run r5 (commit `b566451`) and top figures from run r4
+(commit `cc1c55c`) unless a row names another run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane setup, SS (func, shift, bist) | WNS >= 0 | +40.1, +243.8, +40.1 ps (sign-off, extracted) | r4 |
-| Lane hold, FF (every mode) | WNS >= 0 | -5.8 ps on 60 chain inputs, miss | r4 |
-| Lane hold, SS and TT | WNS >= 0 | +2.4 and +2.6 ps | r4 |
+| Lane setup, SS (func, shift, bist) | WNS >= 0 | +27.1, +231.2, +27.1 ps (sign-off, extracted; TNS 0) | r5 |
+| Lane setup, TT and FF (func) | WNS >= 0 | +171.2 and +218.2 ps | r5 |
+| Lane hold, FF (every mode) | WNS >= 0 | -0.8 ps on 4 endpoints (TNS -2.1 ps), miss | r5 |
+| Lane hold, SS and TT | WNS >= 0 | +12.8 and +8.7 ps | r5 |
 | Top setup and hold | WNS >= 0 | not measured on a routed top; -344.5 ps after the tree before the scan-pin paths were cut | r4 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1, unchanged in r4's bench run |
-| Lane cells | about 26,000 (lock: 52,000) | 25,355 logic cells in the final netlist, 31,062 placed | r4 |
+| Lane cells | about 26,000 (lock: 52,000) | 25,355 logic cells in the final netlist, 32,451 placed | r5 |
 | Top's own cells | about 16,000 (lock: 32,000) | 19,834 placed after the tree | r4 |
-| SLVT share | at most 35% of cells | lane 17.1%, top 14.3% (after the tree) | r4 |
-| Hold buffers | under 8% of cell area | lane 3.29%, top 6.46% (after the tree) | r4 |
-| Lane utilization | 54% | 52.9% routed (target script and sign-off); 53.7% placed with the growth allowance | r4 |
+| SLVT share | at most 35% of cells | lane 16.4% (r5), top 14.3% after the tree (r4) | r5, r4 |
+| Hold buffers | under 8% of cell area | lane 4.75% (r5), top 6.46% after the tree (r4) | r5, r4 |
+| Lane utilization | 54% | 54.0% routed (sign-off) | r5 |
 | Outline | 2.5:1 | 423.90 x 169.56 um (2.500:1) | r4 |
 | Top channels | at most 12 um | 11.88 um widest | r4 |
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r4 |
 | Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r4 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.32% (VSS), 0.31% (VDD); top not run | r4 |
-| Static IR drop, shift case | as above | lane run stopped on the power period check (fixed since); top not run | r4 |
-| Lane DRC, LVS | clean | 0 violations (16,057 stock markers), LVS clean | r4 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.32% (VSS) at 22.6 mW; top not run | r5 |
+| Static IR drop, shift case | as above | lane 0.17% (VSS) at 12.2 mW; top not run | r5 |
+| Lane DRC, LVS | clean | 0 violations (16,436 stock markers), LVS clean, router clean | r5 |
+| Lane clock-pin slew at TT | at most 60 ps | 74.1 ps at 2 pins, miss | r5 |
 | Top DRC, LVS | clean | no GDS yet | |
-| Mutants | 85% of 30, 70% of 20 control | met at both levels | r4 (lane), b1 |
-| Coverage | 90% lines and branches | met at both levels, in CI | r4 (lane), c2 |
+| Mutants | 85% of 30, 70% of 20 control | met at both levels | r5 (lane), c2 |
+| Coverage | 90% lines and branches | met at both levels, in CI | r5 (lane), c2 |
 
 Our own checks on run r4's lane netlist with the top's netlist after its
 tree: the scan shift through all 128 chains, the BIST of all 13 macros (and
@@ -78,15 +81,14 @@ measured without a top run).
 - The top's tree and routing in r4 used lane timing views written from the
   lane's global-route database, whose mean register latency is 21.8 ps below
   the routed lane's. They are rebuilt from the final lane by `make signoff`.
-- The lane misses hold at FF by 5.8 ps on chain inputs, has 46 slew misses
-  and 152 unbuffered chain ports, and one clock pin at 70 ps of slew at TT
-  (run r4). The chain ports now get buffers when the chains are stitched,
-  and hold repair keeps a 10 ps margin. With these the lane's rerun (run r5)
-  routed with no router violations and an extracted hold of -0.8 ps at SS in
-  the flow's view, and has no sign-off run yet. The routed-database ECO
-  stage stopped in both runs in detailed routing ("checkConnectivity break"
-  after `global_route -end_incremental`), so `make signoff` does not yet
-  reach GDS through it when a routed lane needs mending.
+- The lane misses hold at FF by 0.8 ps on 4 endpoints and has two clock pins
+  at 74 ps of slew at TT (run r5). Run r4's chain-port, slew and larger hold
+  misses are gone since the chain ports get buffers at stitching and hold
+  repair keeps a 10 ps margin. The routed-database ECO stage, which would
+  mend the rest, stopped in both runs in detailed routing ("checkConnectivity
+  break" after `global_route -end_incremental`), so run r5's final database
+  was made from the routed one without it, and `make signoff` does not yet
+  reach GDS through that stage when a routed lane needs mending.
 - The `rtl` check finds 358 RTL registers without a partner in the netlist,
   so their fan-out fails to match, while `equiv` proves the final netlist
   equal to the synthesized one and the bench passes on both netlists.
