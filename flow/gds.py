@@ -13,7 +13,8 @@ import pya
 tech = pya.Technology()
 tech.load(f"{os.environ['FLOW_HOME']}/platforms/asap7/KLayout/asap7.lyt")
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# LEF paths would count from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

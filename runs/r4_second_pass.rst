@@ -119,6 +119,22 @@ no overflow after 32 rip-up iterations:
 
    Total          4032460        788730           19.56%             0 /  0 /  0
 
+The repair after global routing (setup, then hold at both corners, then an
+incremental global route) had not finished after 110 minutes, so detailed
+routing started from the global route before that repair
+(``8_1_global_route.odb``). It ended after 64 iterations with 2 metal
+spacing markers on M4 where two return-buffer macros abut:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:drain_data\[768\] inst:u_return_buffer.g_ring\[2\].u_ram.u_macro
+       bbox = (206.4960, 58.7040) - (206.5320, 58.7520) on Layer M4
+
+The final stage, with fill, the netlist and extraction, and the GDS with the
+routed lane of run r5 followed by hand. The top then holds 19,834 cells of
+its own (2,731.2 um2, 14.3% SLVT, hold buffers 6.46% of the cell area).
+
 Not checked
 -----------
 

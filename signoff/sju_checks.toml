@@ -182,11 +182,17 @@ from = ["test_mode", "mbist_en"]
 reason = "set by the tester before reset is released and held for the whole test"
 
 # structure
-# The group clock gates are ICG cells and need no entry.
+# The group clock gates are ICG cells and need no entry. The lockup latches are in the
+# lanes.
 [[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "lockup latches where a scan chain passes from a later clock group to an earlier one"
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every read fetches a whole 32-byte block, so the address's low five bits are zero, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
 
 # The bump feed points follow the grid script.
 [[rebuilt]]

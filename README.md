@@ -8,17 +8,18 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Top level after its clock tree, run r4](runs/img/sju_tree_r4.png)
+![Routed top level, run r4](runs/img/sju_routed_r4.png)
 
-The picture shows the top of run r4 after its clock tree: the four hardened
+The picture shows the routed top of run r4: the four hardened
 lanes (tan) along the south edge, the return-buffer and descriptor memories
 (blue) in the central column, and the top's own cells (grey) around them.
 
 **Status: not signed off.** The RTL is frozen (run r4, see the
 specification's Floorplan section). The lane is built from RTL to GDS and has
 whole sign-off runs in both IR cases (run r5); they stay open on the items in
-`signoff/pending`. The top is built through its clock tree and global routing
-without overflow; detailed routing, its GDS and its sign-off runs are open.
+`signoff/pending`. The top is routed (2 spacing markers) with its GDS, but
+the repair after global routing was left out to finish in time, and only a
+partial sign-off run has read it; its whole runs are open.
 Lane figures are from run r5 (commit `b566451`) and top figures from run r4
 (commit `cc1c55c`) unless a row names another run.
 
@@ -30,7 +31,8 @@ Lane figures are from run r5 (commit `b566451`) and top figures from run r4
 | Lane setup, TT and FF (func) | WNS >= 0 | +171.2 and +218.2 ps | r5 |
 | Lane hold, FF (every mode) | WNS >= 0 | -0.8 ps on 4 endpoints (TNS -2.1 ps), miss | r5 |
 | Lane hold, SS and TT | WNS >= 0 | +12.8 and +8.7 ps | r5 |
-| Top setup and hold | WNS >= 0 | not measured on a routed top; -344.5 ps after the tree before the scan-pin paths were cut | r4 |
+| Top setup, SS (func, shift) | WNS >= 0 | -362.7 ps (5 endpoints), -46.2 ps (3), miss; routed without the repair after global routing | r4 |
+| Top hold (func SS, shift SS) | WNS >= 0 | -295.7 ps (293 endpoints), -640.9 ps (507), miss; same | r4 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1, unchanged in r4's bench run |
 | Lane cells | about 26,000 (lock: 52,000) | 25,355 logic cells in the final netlist, 32,451 placed | r5 |
@@ -46,15 +48,15 @@ Lane figures are from run r5 (commit `b566451`) and top figures from run r4
 | Static IR drop, shift case | as above | lane 0.17% (VSS) at 12.2 mW; top not run | r5 |
 | Lane DRC, LVS | clean | 0 violations (16,436 stock markers), LVS clean, router clean | r5 |
 | Lane clock-pin slew at TT | at most 60 ps | 74.1 ps at 2 pins, miss | r5 |
-| Top DRC, LVS | clean | no GDS yet | |
+| Top DRC, LVS | clean | 2 router spacing markers where two macros abut; GDS written, decks not run | r4 |
 | Mutants | 85% of 30, 70% of 20 control | met at both levels | r5 (lane), c2 |
 | Coverage | 90% lines and branches | met at both levels, in CI | r5 (lane), c2 |
 
-Our own checks on run r4's lane netlist with the top's netlist after its
-tree: the scan shift through all 128 chains, the BIST of all 13 macros (and
-its planted faults), and the four-state reset all pass; the targets script
-passes 12 of 15 (lane utilization 1.1 points under, the two IR sums not
-measured without a top run).
+Our own checks on the final netlists (run r5's lane in run r4's top): the
+scan shift through all 128 chains, the BIST of all 13 macros (and its planted
+faults, on run r4's netlists), and the four-state reset all pass. The targets
+script passed 12 of 15 on run r4 (lane utilization then 1.1 points under,
+the two IR sums not measured without a top run).
 
 ## Work items
 
@@ -68,16 +70,18 @@ measured without a top run).
 | Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
 | Clock trees with macro and lane balancing | closed at both levels |
 | Lane routing, GDS, views, sign-off in both IR cases | runs done; misses in `signoff/pending` |
-| Top detailed routing, GDS, sign-off | open |
+| Top detailed routing, GDS, sign-off | routed with GDS (run r4); whole sign-off runs open |
 | Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; flat timing needs the routed top |
 | Hand-off views (`make handoff`) | written; needs the top's GDS |
 
 ## Open items and known weaknesses
 
-- The top is not routed in detail. Its global routing needs the lower track
-  derating of run r4, and the first try with the lanes' settings left 69,181
-  overflows in the south channel, where the refill buses run to the lanes'
-  south pins.
+- The top's routed database of run r4 skipped the repair after global
+  routing, which had not finished after 110 minutes; its slack, slew and the
+  abutting macros' spacing markers are open. Its global routing needs the
+  lower track derating of run r4: the first try with the lanes' settings left
+  69,181 overflows in the south channel, where the refill buses run to the
+  lanes' south pins.
 - The top's tree and routing in r4 used lane timing views written from the
   lane's global-route database, whose mean register latency is 21.8 ps below
   the routed lane's. They are rebuilt from the final lane by `make signoff`.
