@@ -54,9 +54,14 @@ Lane figures are from run r5 (commit `b566451`) and top figures from run r4
 
 Our own checks on the final netlists (run r5's lane in run r4's top): the
 scan shift through all 128 chains, the BIST of all 13 macros (and its planted
-faults, on run r4's netlists), and the four-state reset all pass. The targets
-script passed 12 of 15 on run r4 (lane utilization then 1.1 points under,
-the two IR sums not measured without a top run).
+faults, on run r4's netlists), and the four-state reset all pass. Flat timing
+across the levels fails, as the top's partial sign-off run does: setup WNS
+-352.3 ps at SS (func and bist) and -284.5 ps (shift), hold WNS -295.7 ps at
+SS and -334.7 ps at FF (func); the paths between lanes and top reach -352.3 ps
+of setup and -35.3 ps of hold in func, and in shift they hold by +44.9 ps at
+SS but miss by 12.4 ps at FF. The targets script passed 12
+of 15 on run r4 (lane utilization then 1.1 points under, the two IR sums not
+measured without a top run).
 
 ## Work items
 
