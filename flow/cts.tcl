@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair on propagated clocks at the slow corner
+# Clock tree, then setup and hold repair on propagated clocks at the slow and fast corners
 set ::env(INPUT_DB) 6_chains.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/clock_join.tcl
@@ -6,12 +6,7 @@ set reports $::env(LEVEL_DIR)/reports
 
 set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
-if {$::env(LEVEL) eq "sju_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
-set_wire_rc -clock -layer M5
+setup_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Macro clock pins stay off the register tree while it is built, because the builder
