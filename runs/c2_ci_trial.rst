@@ -18,3 +18,7 @@ longest step.
    PASS place_sju_lane (881 s)
    PASS synth_sju (81 s)
    8 passed, 0 failed
+
+A second trial on a clean clone of commit 122e610, with the routed lane and
+top checked in the meantime and the machine otherwise idle, passed 8 of 8 in
+about 14 minutes (``place_sju_lane`` 708 s, ``checks_sju`` 343 s).
