@@ -192,9 +192,11 @@ $(IMAGE): $(TOP)/5_place.odb $(TOP)/stamps/image
 
 # Scan chains, clock tree, routing, fill and the layout of each level
 BACKEND_STAGES := 6_chains 7_cts 8_grt 8_route 8_eco 9_final
-CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_PS HOLD_MARGIN_PS DONT_USE_CELLS
+CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_PS MACRO_CLOCK_REACH_UM CLOCK_SINK_REACH_UM \
+  HOLD_MARGIN_PS DONT_USE_CELLS
 STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
+STAGE_SCRIPTS_sju_7_cts := flow/top_clocks.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
 STAGE_SCRIPTS_8_eco    := flow/eco.tcl flow/load_corners.tcl
@@ -209,12 +211,12 @@ STAGE_SDC_8_grt := yes
 STAGE_SDC_8_eco := yes
 
 TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
-  TOP_GROUP_GATE=u_test_ctrl.u_gate_top
+  TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux
 
 # backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS
 define backend
 $(1)/stamps/%: FORCE
-	$$(call stamp,$$@,$$(STAGE_SCRIPTS_$$*) $$(if $$(STAGE_SDC_$$*),$(4)),$$(STAGE_VARIABLES_$$*) $$(if $$(STAGE_SDC_$$*),$(3)))
+	$$(call stamp,$$@,$$(STAGE_SCRIPTS_$$*) $$(STAGE_SCRIPTS_$(2)_$$*) $$(if $$(STAGE_SDC_$$*),$(4)),$$(STAGE_VARIABLES_$$*) $$(if $$(STAGE_SDC_$$*),$(3)))
 
 $(1)/6_chains.odb: $(1)/5_place.odb $(1)/stamps/6_chains $(6)
 	$$(call run,$(1)/logs/6_chains.log, \

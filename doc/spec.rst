@@ -318,10 +318,18 @@ it. Three steps are added around the tree builder.
 
 Macro clock pins are taken off their nets before the tree is built, because
 the builder would give them a tree of their own. Afterwards each macro gets a
-buffer beside its clock pins, fed from the tree net that brings the pins about
-40 ps ahead of the registers on the same source. The macros' typical-only views
-ask 50 ps of hold on every input, and the lead covers most of it without hold
-buffers.
+buffer beside its clock pins, fed from a tree net that brings the pins about
+40 ps ahead of the registers on the same source. Only nets with a pin within
+80 um of the macro are used, and a net that is too early gets a short chain of
+delay buffers. The macros' typical-only views ask 50 ps of hold on every input,
+and the lead covers most of it without hold buffers. In run r4 a macro's
+buffer hung on a net whose driver was 200 um away, and after routing that wire
+alone took 0.5 ns, which is why the reach is now bounded.
+
+A register that the builder clusters far from its leaf buffer gets a buffer of
+its own beside the leaf's driver when it is more than 50 um away. In run r5 one
+such register in the lane saw 74 ps of clock slew at TT, where 60 ps is the
+limit.
 
 At the top, the lane clock pins and the four lane group gates are taken off as
 well. The builder pads every branch to the deepest one, and it would give an
@@ -329,8 +337,16 @@ empty lane gate the top's whole latency in delay buffers. After the tree each
 lane gate returns to its clock net, and each lane pin is driven through two
 buffers, one beside its gate and one beside the pin. A lane's registers then
 arrive at the pin's arrival plus the mean register latency of the lane's slow
-timing view, and delay buffers go into whichever side is earlier until the
-two means are within 10 ps.
+timing view. The four lanes are first delayed to the latest of them, and then
+delay buffers go into whichever side is earlier, the lanes or the top group,
+until the lanes lie within 20 ps of each other and their middle within 10 ps
+of the top's registers.
+
+The lite clock multiplexer's test input is handled like a macro pin. The
+builder padded it with 24 delay buffers in run r4, which put the lite registers
+0.6 ns behind the others in shift. It is now joined after the tree, ahead of
+the top's registers by the latency from the multiplexer to the registers that
+it clocks.
 
 Memory BIST
 -----------

@@ -32,8 +32,13 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Nets of the tree below a net, through the tree's buffers and inverters
-proc tree_nets {net} {
+# Nets of the tree below a net, through the tree's buffers and inverters, and with
+# THROUGH_GATES through its clock gates too
+proc tree_nets {net {through_gates 0}} {
+  set cells {^(BUF|INV|CKINV|HB)}
+  if {$through_gates} {
+    set cells {^(BUF|INV|CKINV|HB|ICG)}
+  }
   set nets [list $net]
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -41,7 +46,8 @@ proc tree_nets {net} {
     foreach current $frontier {
       foreach iterm [$current getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        if {![$iterm isInputSignal] || ![regexp $cells [$master getName]]
+            || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK")} {
           continue
         }
         foreach output [[$iterm getInst] getITerms] {
@@ -57,19 +63,6 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Arrival at a net's driver; the clock port is the source, at zero.
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    }
-  }
-  if {[llength [$net getBTerms]]} {
-    return 0.0
-  }
-  error "net [$net getName] has no driver"
-}
-
 proc net_driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -78,6 +71,28 @@ proc net_driver_location {net} {
   }
   set box [[lindex [$net getBTerms] 0] getBBox]
   return [list [$box xMin] [$box yMin]]
+}
+
+# A net's pin nearest a point, as an STA pin, with its distance in um
+proc nearest_pin {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e30
+  foreach iterm [$net getITerms] {
+    if {[string match macro_clock_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $iterm
+    }
+  }
+  if {$best eq ""} {
+    return [list "" 1e30]
+  }
+  return [list [get_pins [[$best getInst] getName]/[[$best getMTerm] getName]] $best_distance]
 }
 
 proc register_clock_pins {nets} {
@@ -95,8 +110,10 @@ proc register_clock_pins {nets} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the tree net whose
-# arrival plus the buffer and the wire to it comes nearest the target. A second pass
-# corrects the estimate by what the first one measured.
+# arrival plus the buffer and the wire to it comes nearest the target. A net joins at its
+# pin nearest the macro, and only nets with a pin within MACRO_CLOCK_REACH_UM count: a
+# longer branch on the thin layers was 0.5 ns slower after routing than this estimate
+# (run r4). A second pass corrects the estimate by what the first one measured.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -105,7 +122,8 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc attach_macro_clocks {detached lead_ps buffer_cell} {
+# LEADS gives some instances a lead of their own in place of LEAD_PS.
+proc attach_macro_clocks {detached lead_ps buffer_cell {leads {}}} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -134,44 +152,81 @@ proc attach_macro_clocks {detached lead_ps buffer_cell} {
     }
     [$buffer findITerm Y] connect $output
     set nets [tree_nets $source]
-    set target [expr {[mean_arrival [register_clock_pins $nets]] - $lead_ps}]
+    set lead [expr {[dict exists $leads $inst_name] ? [dict get $leads $inst_name] : $lead_ps}]
+    set target [expr {[mean_arrival [register_clock_pins $nets]] - $lead}]
     dict set buffers $inst_name [list $buffer $nets $target $x $y]
     incr index
   }
 
+  # A net earlier than the target by more than a delay buffer gets a chain of them. The
+  # last pass keeps each net and mends the chain's length by what the second measured.
+  set pad_ps 25.0
   set correction [dict create]
-  foreach pass {1 2} {
+  set pads [dict create]
+  foreach pass {1 2 3} {
     dict for {inst_name entry} $buffers {
-      lassign $entry buffer nets target x y
+      lassign $entry buffer nets target x y previous previous_estimate previous_count previous_arrival
       set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
+      if {[dict exists $pads $inst_name]} {
+        foreach pad [dict get $pads $inst_name] {
+          set net [[$pad findITerm Y] getNet]
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $net
+        }
+      }
+      dict set pads $inst_name {}
       set offset [expr {[dict exists $correction $inst_name] ? [dict get $correction $inst_name] : 25.0}]
       set best ""
       set best_error 1e30
+      if {$pass == 3} {
+        set best $previous
+        set best_count [expr {max(0, $previous_count + int(round(($target - $previous_arrival) / $pad_ps)))}]
+        set best_estimate [expr {$previous_arrival + ($best_count - $previous_count) * $pad_ps}]
+        set nets {}
+      }
       foreach net $nets {
-        lassign [net_driver_location $net] driver_x driver_y
-        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-        set estimate [expr {[net_arrival $net] + $offset + 0.25 * $distance}]
-        if {abs($estimate - $target) < $best_error} {
-          set best_error [expr {abs($estimate - $target)}]
+        lassign [nearest_pin $net $x $y] pin distance
+        if {$distance > $::env(MACRO_CLOCK_REACH_UM)} {
+          continue
+        }
+        set estimate [expr {[pin_arrival $pin] + $offset + 0.25 * $distance}]
+        set count [expr {$estimate < $target ? int(round(($target - $estimate) / $pad_ps)) : 0}]
+        set error [expr {abs($estimate + $count * $pad_ps - $target)}]
+        if {$error < $best_error || ($error == $best_error && $count < $best_count)} {
+          set best_error $error
           set best $net
-          set best_estimate $estimate
+          set best_count $count
+          set best_estimate [expr {$estimate + $count * $pad_ps}]
         }
       }
-      $input connect $best
-      dict set buffers $inst_name [list $buffer $nets $target $x $y $best $best_estimate]
+      if {$best eq ""} {
+        error "no clock net has a pin within $::env(MACRO_CLOCK_REACH_UM) um of $inst_name"
+      }
+      set index [lindex [split [$buffer getName] _] end]
+      set source $best
+      for {set k 0} {$k < $best_count} {incr k} {
+        set net [odb::dbNet_create $block macro_clock_pad_net_${index}_$k]
+        $net setSigType CLOCK
+        dict lappend pads $inst_name [place_buffer $master macro_clock_pad_${index}_$k $x $y $source $net]
+        set source $net
+      }
+      $input connect $source
+      dict set buffers $inst_name [list $buffer [lindex $entry 1] $target $x $y $best $best_estimate $best_count]
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     dict for {inst_name entry} $buffers {
-      lassign $entry buffer nets target x y best estimate
+      lassign $entry buffer nets target x y best estimate count
       set pin [lindex [dict get $macros $inst_name] 0 0]
       set arrival [pin_arrival [get_pins $inst_name/$pin]]
       set offset [expr {[dict exists $correction $inst_name] ? [dict get $correction $inst_name] : 25.0}]
       dict set correction $inst_name [expr {$offset + $arrival - $estimate}]
-      puts [format "pass %d: %s on %s, target %.1f ps, arrival %.1f ps" $pass $inst_name [$best getName] $target $arrival]
+      dict set buffers $inst_name [list $buffer $nets $target $x $y $best $estimate $count $arrival]
+      puts [format "pass %d: %s on %s and %d delay buffers, target %.1f ps, arrival %.1f ps" \
+        $pass $inst_name [$best getName] $count $target $arrival]
     }
   }
 }
@@ -188,39 +243,6 @@ proc report_macro_clocks {detached file} {
     puts $handle [format "%s/%s %.1f %.1f %.1f" $inst_name $pin_name $arrival $mean [expr {$mean - $arrival}]]
   }
   close $handle
-}
-
-# Lane clock pins and their group gates stay off the tree too. The builder pads every
-# branch to the deepest one, and a lane's gate, seen as a sink, would get the top's whole
-# latency in delay buffers, or a lane view's clock tree path read as a sink latency
-# would pad the top. Each gate comes back on its original net, and each lane pin behind
-# two buffers, one at the gate and one at the pin, which drive the wire across the
-# channel between them.
-proc detach_lane_clocks {} {
-  set block [ord::get_db_block]
-  set detached {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sju_lane"} {
-      continue
-    }
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    set gate ""
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set gate [$driver getInst]
-      }
-    }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      error "[$inst getName]/clk is not driven by a clock gate"
-    }
-    set gate_clock [$gate findITerm CLK]
-    lappend detached [list [$inst getName] [$net getName] [$gate getName] [[$gate_clock getNet] getName]]
-    $iterm disconnect
-    $gate_clock disconnect
-  }
-  puts "detached [llength $detached] lane clock pins and their gates"
-  return $detached
 }
 
 # A buffer at the driver that takes over every load of the net
@@ -247,80 +269,47 @@ proc place_buffer {master name x y input output} {
   return $buffer
 }
 
-proc attach_lane_clocks {detached buffer_cell} {
+# A leaf net whose cluster took a register far from the rest drove it through a long thin
+# wire, 74 ps of clock slew at TT (run r5). Such registers get a buffer of their own beside
+# the leaf's driver.
+proc buffer_far_clock_sinks {reach_um buffer_cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  foreach entry $detached {
-    lassign $entry inst_name net_name gate_name gate_net_name
-    [[$block findInst $gate_name] findITerm CLK] connect [$block findNet $gate_net_name]
-    set inst [$block findInst $inst_name]
-    set source [$block findNet $net_name]
-    lassign [net_driver_location $source] driver_x driver_y
-    set box [[$inst findITerm clk] getBBox]
-    set middle [odb::dbNet_create $block ${inst_name}_clock_wire]
-    set pin_net [odb::dbNet_create $block ${inst_name}_clock_pin]
-    $middle setSigType CLOCK
-    $pin_net setSigType CLOCK
-    place_buffer $master ${inst_name}_clock_driver $driver_x $driver_y $source $middle
-    place_buffer $master ${inst_name}_clock_receiver [$box xMin] [expr {[$box yMax] + 1000}] $middle $pin_net
-    [$inst findITerm clk] connect $pin_net
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Lanes: each lane's registers sit at its clock pin's arrival plus the latency that the
-# lane's views give. Whichever side is early gets delay buffers at the root of its group
-# clock, as many as the difference holds at STEP each, until the two means are within
-# half a step.
-proc mean_register_arrival {} {
-  return [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"]]
-}
-
-proc lane_clock_offsets {lanes lane_latency_ps} {
-  sta::worst_slack_cmd max
-  set top [mean_register_arrival]
-  set offsets {}
-  foreach lane $lanes {
-    dict set offsets $lane [expr {[pin_arrival [get_pins $lane/clk]] + $lane_latency_ps - $top}]
-  }
-  return [list $top $offsets]
-}
-
-proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
+  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
-  set handle [open $file w]
-  puts $handle "lane clock pin arrival plus the lane's latency ($lane_latency_ps ps) against the top registers' mean"
-  for {set round 0} {$round < 20} {incr round} {
-    lassign [lane_clock_offsets $lanes $lane_latency_ps] top offsets
-    set mean 0.0
-    dict for {lane offset} $offsets {
-      set mean [expr {$mean + $offset / [llength $lanes]}]
-    }
-    puts $handle [format "round %d: top registers %.1f ps, lanes %s" $round $top \
-      [join [lmap {lane offset} $offsets {format "%s %+.1f" $lane $offset}] ", "]]
-    if {abs($mean) < $step_ps / 2.0} {
-      break
-    }
-    # Late lanes delay the top's group clock; early ones delay their own.
-    if {$mean > 0} {
-      set nets [list [get_nets -of_objects [get_pins -of_objects [get_cells $::env(TOP_GROUP_GATE)] -filter "lib_pin_name == GCLK"]]]
-    } else {
-      set nets [lmap lane $lanes {get_nets -of_objects [get_pins $lane/clk]}]
-    }
-    set buffers [expr {max(1, int(abs($mean) / $step_ps))}]
-    foreach net $nets {
-      set net [sta::sta_to_db_net $net]
-      for {set k 0} {$k < $buffers} {incr k} {
-        insert_root_buffer $net $master lane_balance_[incr count]
+  foreach net [$block getNets] {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
-    detailed_placement
-    estimate_parasitics -placement
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $reach_um} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set output [odb::dbNet_create $block far_clock_net_$count]
+    $output setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_buffer $master far_clock_buffer_$count $driver_x $driver_y $net $output
+    incr count
   }
-  close $handle
-  if {$round == 20} {
-    error "lane clocks not balanced after 20 rounds"
-  }
+  puts "buffered $count leaf nets with registers beyond $reach_um um"
+  return $count
 }

@@ -2,6 +2,9 @@
 set ::env(INPUT_DB) 6_chains.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/clock_join.tcl
+if {[info exists ::env(LANE_LATENCY_FILE)]} {
+  source $::env(FLOW_DIR)/top_clocks.tcl
+}
 set reports $::env(LEVEL_DIR)/reports
 
 set ::flow_scan_free 1
@@ -12,6 +15,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Macro clock pins stay off the register tree while it is built, because the builder
 # would put them on a tree of their own with a different latency.
 set macro_clocks [detach_macro_clocks]
+if {[info exists ::env(CLOCK_MUX)]} {
+  lappend macro_clocks [detach_clock_pin $::env(CLOCK_MUX) A1]
+}
 if {[info exists ::env(LANE_LATENCY_FILE)]} {
   set lane_clocks [detach_lane_clocks]
 }
@@ -20,6 +26,7 @@ if {[info exists ::env(LANE_LATENCY_FILE)]} {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -apply_ndr none
+buffer_far_clock_sinks $::env(CLOCK_SINK_REACH_UM) $::env(CTS_DELAY_BUFFER)
 write_db $::env(LEVEL_DIR)/7_1_tree.odb
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are
@@ -29,7 +36,11 @@ estimate_parasitics -placement
 
 # The macros are clocked ahead of the registers that drive them, which saves the hold
 # buffers that their typical-only views would ask for on every input.
-attach_macro_clocks $macro_clocks $::env(MACRO_CLOCK_LEAD_PS) $::env(CTS_DELAY_BUFFER)
+set leads {}
+if {[info exists ::env(CLOCK_MUX)]} {
+  dict set leads $::env(CLOCK_MUX) [clock_mux_latency $::env(CLOCK_MUX) B1]
+}
+attach_macro_clocks $macro_clocks $::env(MACRO_CLOCK_LEAD_PS) $::env(CTS_DELAY_BUFFER) $leads
 report_macro_clocks $macro_clocks $reports/cts_macro_clocks.txt
 read_flow_sdc
 

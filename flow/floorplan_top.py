@@ -31,6 +31,7 @@ LANE_GAP = 4.32             # between lanes 0 and 1, and 2 and 3: routing only
 SPINE = 12.0                # between the two return-buffer columns, facing pins
 DESC_CHANNEL = 6.0          # logic between the east return buffers and the descriptor macro
 MACRO_CLEARANCE = 4.0       # least space between a lane and the column's macros
+STACK_GAP = 1.08            # between stacked return buffers, two rows
 
 # Blocks, found by their masters
 def instances_of(master_name):
@@ -101,9 +102,12 @@ column_x1 = lane_x[2]
 macro_x0 = snap_down((column_x0 + column_x1 - column_macros) / 2, X_GRID)
 west_x = macro_x0
 east_x = snap_up(west_x + rb_width + SPINE, X_GRID)
+# Abutting return buffers left two M4 spacing markers between one's top pins and the
+# other's blockage (run r4), so the stack keeps a gap, whose rows the block halo removes.
 rb_y = lane_y
-placements = [(return_buffers[0], west_x, rb_y, "MY"), (return_buffers[1], west_x, rb_y + rb_height, "MY"),
-              (return_buffers[2], east_x, rb_y, "R0"), (return_buffers[3], east_x, rb_y + rb_height, "R0")]
+rb_y_upper = rb_y + rb_height + STACK_GAP
+placements = [(return_buffers[0], west_x, rb_y, "MY"), (return_buffers[1], west_x, rb_y_upper, "MY"),
+              (return_buffers[2], east_x, rb_y, "R0"), (return_buffers[3], east_x, rb_y_upper, "R0")]
 
 # The descriptor macro stands upright (never turned by 90 degrees) east of the return
 # buffers, at the column's north end next to the fetch engine and the descriptor queue,
@@ -116,7 +120,7 @@ placements.append((descriptor, desc_x, desc_y, "R0"))
 for inst, x, y, orient in placements:
     design.evalTclString(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orient}")
     inst.setPlacementStatus("FIRM")
-column_top = max(rb_y + 2 * rb_height, desc_y + desc_height)
+column_top = max(rb_y_upper + rb_height, desc_y + desc_height)
 
 # Pins
 m5 = db.getTech().findLayer("M5")
@@ -170,7 +174,7 @@ south channel       {south_channel:.3f} um
 north channel       {north_channel:.3f} um
 gaps west to east   {', '.join(f'{g:.3f}' for g in gaps)} um (edge, lanes 0-1, lane 1 to macros, macros to lane 2, lanes 2-3, edge)
 column              {column_x1 - column_x0:.3f} um wide between lanes 1 and 2, macros {column_macros:.3f} um wide
-column stack        R registers y 0 to {rb_y:.3f}, return buffers {rb_y:.3f} to {rb_y + 2 * rb_height:.3f} (two {rb_width:.2f} x {rb_height:.2f} columns, spine {SPINE:.1f})
+column stack        R registers y 0 to {rb_y:.3f}, return buffers {rb_y:.3f} to {rb_y_upper + rb_height:.3f} (two {rb_width:.2f} x {rb_height:.2f} columns, spine {SPINE:.1f}, gap {STACK_GAP:.2f})
 descriptor macro    R0 at ({desc_x:.3f}, {desc_y:.3f}), {desc_width:.2f} x {desc_height:.2f} um, upright
 column height used  {column_top:.3f} of {height:.3f} um
 pins                {placed} following lane pins, {len(column_pins)} under the column, {len(scan_out) + len(control)} on the north edge over the column

@@ -16,11 +16,14 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+
+# The repairs keep the global routes up to date; the nets of the cells that legalisation
+# moves are routed again.
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement -verbose
 global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route_timing.txt global-route
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_paths.txt
