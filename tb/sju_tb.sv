@@ -13,6 +13,9 @@ module sju_tb;
   // bounds of the specification
   localparam int GROUP_LATENCY = 24;
   localparam int LITE_TIMEOUT = 64;
+  localparam int AR_PEAK = 6;
+  localparam int AR_PEAK_WINDOW = 7;
+  localparam int SETUP_WAIT = 3;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -280,6 +283,15 @@ module sju_tb;
   longint run_beats = 0;
   int     run_jobs = 0;
 
+  // AR rate and job setup turns
+  longint ar_edges [$];
+  int     ar_peak = 0;
+  longint job_held_edge [0:MAX_JOBS-1];
+  longint terminator_edge [4];
+  longint header_seen_edge [$];
+  int     header_seen_lane [$];
+  int     setup_wait_worst = 0;
+
   bit     bist_watch = 1'b0;
   bit     bist_done_seen = 1'b0;
   longint bist_done_cycle = -1;
@@ -410,9 +422,13 @@ module sju_tb;
       join_last_take[k] = -1;
       header_edge[k] = 0;
       case_error_blocks[k] = 0;
+      terminator_edge[k] = -1;
     end
+    header_seen_edge.delete();
+    header_seen_lane.delete();
     for (int j = 0; j < MAX_JOBS; j++) begin
       job_spaced[j] = 1'b0;
+      job_held_edge[j] = -1;
       for (int k = 0; k < 4; k++) begin
         lane_required_left[j][k] = 0;
       end
@@ -651,6 +667,19 @@ module sju_tb;
 
   // core-domain monitors
 
+  // The fetch engine issues up to six reads in seven cycles. The AR port
+  // shows that rate only while ARREADY stays high, because a stalled AR queue
+  // drains one read a cycle.
+  function automatic void note_ar_rate(input longint edge_next);
+    ar_edges.push_back(edge_next);
+    while (ar_edges[0] <= edge_next - longint'(AR_PEAK_WINDOW)) void'(ar_edges.pop_front());
+    if (ar_edges.size() > ar_peak) ar_peak = ar_edges.size();
+    if (ar_gap == 0 && ar_edges.size() > AR_PEAK) begin
+      fail($sformatf("%0d AR handshakes in the %0d cycles up to edge %0d, at most %0d are allowed",
+                     ar_edges.size(), AR_PEAK_WINDOW, edge_next, AR_PEAK));
+    end
+  endfunction
+
   function automatic void handle_ar(input longint edge_next);
     logic [47:0] address;
     logic [49:0] key;
@@ -666,6 +695,7 @@ module sju_tb;
     lane = int'(m_axi_arid);
     found = -1;
     ar_count++;
+    note_ar_rate(edge_next);
     last_progress = cycle;
     entry = '0;
     entry.due = 64'(cycle + longint'(base_latency) + longint'($urandom_range(jitter)));
@@ -829,6 +859,7 @@ module sju_tb;
       if (check_latency && beat[47:32] == 16'hFFFF && job < MAX_JOBS) check_group_latency(lane, beat, job);
     end else if (beat[48]) begin
       if (edge_next - header_edge[lane] > busy_floor) busy_floor = edge_next - header_edge[lane];
+      terminator_edge[lane] = edge_next;
       run_edge[lane].push_back(edge_next);
       run_group[lane].push_back(1'b0);
       if (check_runs) check_run(lane, job);
@@ -843,6 +874,33 @@ module sju_tb;
     join_last_take[lane] = edge_next;
   endfunction
 
+  // A lane waits for its next setup from the later of two edges: its
+  // terminator taken and the job's last descriptor beat taken. While it waits,
+  // at most three setups of other lanes may come first. One more header may
+  // appear in that time, of a setup that ended before the lane started waiting.
+  function automatic void check_setup_wait(input int lane);
+    int     job;
+    int     count;
+    longint start;
+
+    job = stream_job[lane];
+    if (job < job_count && job_held_edge[job] >= 0) begin
+      start = job_held_edge[job];
+      if (job > 0 && terminator_edge[lane] > start) start = terminator_edge[lane];
+      count = 0;
+      foreach (header_seen_edge[i]) begin
+        if (header_seen_lane[i] != lane && header_seen_edge[i] >= start) count++;
+      end
+      if (count > setup_wait_worst) setup_wait_worst = count;
+      if (count > SETUP_WAIT + 1) begin
+        fail($sformatf("join%0d: header of job %0d came after %0d headers of other lanes that appeared while the lane waited from edge %0d, at most %0d are allowed",
+                       lane, job, count, start, SETUP_WAIT + 1));
+      end
+    end
+    header_seen_edge.push_back(cycle);
+    header_seen_lane.push_back(lane);
+  endfunction
+
   function automatic void sample_join(input int lane, input longint edge_next);
     bit           valid;
     logic [303:0] data;
@@ -854,7 +912,10 @@ module sju_tb;
       else if (data != join_last[lane]) fail($sformatf("join%0d_data changed while valid, %s became %s",
                                                        lane, describe(join_last[lane]), describe(data)));
     end
-    if (valid && (!join_seen[lane] || join_took[lane])) join_since[lane] = cycle;
+    if (valid && (!join_seen[lane] || join_took[lane])) begin
+      join_since[lane] = cycle;
+      if (traffic_checks && case_loaded && data[48:32] == 17'h0) check_setup_wait(lane);
+    end
     join_took[lane] = valid && join_ready[lane];
     join_seen[lane] = valid && rst_n;
     join_last[lane] = data;
@@ -914,6 +975,7 @@ module sju_tb;
           fail($sformatf("descriptor beat %0d of job %0d taken while jobs %0d to %0d were held",
                          desc_next % 64, desc_next / 64, done_jobs, desc_next / 64 - 1));
         end
+        if (desc_next % 64 == 63) job_held_edge[desc_next / 64] = edge_next;
         desc_next++;
         last_progress = cycle;
         if (desc_first_take < 0) desc_first_take = edge_next;
@@ -1372,6 +1434,10 @@ module sju_tb;
     run_case("workload");
     $display("memory latency %0d to %0d cycles, every stream ready", base_latency, base_latency + jitter);
     report_rate(1'b1);
+
+    // every lane's first blocks are requested at once, with ARREADY high
+    $display("AR peak: %0d reads in %0d cycles", ar_peak, AR_PEAK_WINDOW);
+    if (ar_peak < AR_PEAK) fail($sformatf("the AR port never reached %0d reads in %0d cycles", AR_PEAK, AR_PEAK_WINDOW));
   endtask
 
   task automatic test_intersect();
@@ -1406,6 +1472,37 @@ module sju_tb;
     pulse_core_reset(1'b0);
     run_case("errors");
     check_counters("after the errors case with back-pressure");
+
+    setup_turns();
+  endtask
+
+  // Four jobs are held while every stream is stopped at its first header. Lane
+  // 3 then starts its long job 1, and lanes 0 to 2 finish job 0 together while
+  // lane 3's block requests, slowed by AR stalls, keep taking the descriptor
+  // port from the setups. Lanes 0 to 2 have nothing active in any job, so a lane
+  // can finish a job and wait again before another lane's setup has ended.
+  task automatic setup_turns();
+    pulse_core_reset(1'b0);
+    r_gap = 0;
+    desc_gap = 0;
+    exokay = 0;
+    desc_noise = 1'b0;
+    base_latency = 20;
+    jitter = 10;
+    for (int k = 0; k < 4; k++) ready_mode[k] = READY_NEVER;
+    start_case("setups");
+    while (desc_next < desc_limit || join_valid != 4'hF) wait_progress();
+
+    // lane 3 alone as far as its job 1 header
+    ready_mode[3] = READY_ALWAYS;
+    ar_gap = 70;
+    while (expected_next[3] < 3) wait_progress();
+
+    // the other three together
+    for (int k = 0; k < 3; k++) ready_mode[k] = READY_ALWAYS;
+    wait_case();
+    min_beats = min_beats + expected_beats;
+    $display("setup turns: at most %0d headers of other lanes while a lane waited for its setup", setup_wait_worst);
   endtask
 
   task automatic test_reset_core();
