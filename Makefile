@@ -70,7 +70,7 @@ TOOL_VERSIONS := $(shell yosys -V) OpenROAD $(shell openroad -version)
 # run with other settings records them, so the stage runs once more afterwards.
 define stamp
 	+@mkdir -p $(dir $(1))
-	+@{ sha256sum $(2) && printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))') 'tools=$(TOOL_VERSIONS)'; } > $(1).new
+	+@{ sha256sum $(2) && printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))') $(if $(4),'env=$(4)') 'tools=$(TOOL_VERSIONS)'; } > $(1).new
 	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -216,7 +216,7 @@ TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane
 # backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS
 define backend
 $(1)/stamps/%: FORCE
-	$$(call stamp,$$@,$$(STAGE_SCRIPTS_$$*) $$(STAGE_SCRIPTS_$(2)_$$*) $$(if $$(STAGE_SDC_$$*),$(4)),$$(STAGE_VARIABLES_$$*) $$(if $$(STAGE_SDC_$$*),$(3)))
+	$$(call stamp,$$@,$$(STAGE_SCRIPTS_$$*) $$(STAGE_SCRIPTS_$(2)_$$*) $$(if $$(STAGE_SDC_$$*),$(4)),$$(STAGE_VARIABLES_$$*) $$(if $$(STAGE_SDC_$$*),$(3)),$(5))
 
 $(1)/6_chains.odb: $(1)/5_place.odb $(1)/stamps/6_chains $(6)
 	$$(call run,$(1)/logs/6_chains.log, \

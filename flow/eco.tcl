@@ -1,5 +1,5 @@
-# Routed-database ECO: port buffers, slew and hold repair on extracted parasitics, then
-# incremental routing of the nets that changed
+# Routed-database ECO: slew and timing repair on extracted parasitics, new guides for the
+# nets that changed, and a detailed route of the block on its guides
 set ::env(INPUT_DB) 8_route.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 set reports $::env(LEVEL_DIR)/reports
@@ -30,37 +30,25 @@ if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 0 && $setup_slack >=
   exit
 }
 
-# Each net's pins and their places, to find the nets that the edits touch
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
-  }
-}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Edits. Sign-off wants a buffer at every port that switches, and the chain ports were
-# added after buffer_ports ran. The margins leave room for the wires of the new cells.
+# Edits, each only where the extracted view misses. Every port already has its own buffer
+# from placement or chain stitching, so none is added here. Each new cell costs the router
+# a few nets, so hold is repaired with a small margin.
 global_route -start_incremental
-buffer_ports -inputs -outputs
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design -slew_margin 15 -cap_margin 15
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+}
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+}
 
 # Only the new and resized cells move into legal places.
 foreach inst [$block getInsts] {
@@ -79,22 +67,51 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted 0
+# New guides for the nets that the edits touched. The router follows guides only, so a
+# net without them would be left open.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+  if {![$net isSpecial] && [llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+    puts "no guides: [$net getName]"
+    incr unguided
   }
 }
-puts "nets to route again: $rerouted"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+if {$unguided > 0} {
+  error "$unguided nets have no global route"
+}
+
+# Every signal net is routed again on its guides. The router's incremental mode, which
+# keeps the wired nets, broke some 900 nets of the lane, most of which no edit had touched,
+# and then crashed, even with only 44 nets changed.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# The router stops with DRT-0206 on an open net. Markers and nets without wires are
+# counted here.
+set markers [detailed_route_num_drvs]
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    puts "not routed: [$net getName]"
+    incr open
+  }
+}
+puts "after routing: $markers violations, $open nets without wires"
+if {$markers > 0 || $open > 0} {
+  error "routing after the ECO is not clean"
+}
 write_db $::env(LEVEL_DIR)/8_eco.odb
+
+# Timing of the mended database
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing $reports/eco_after.txt extracted
 file delete $spef

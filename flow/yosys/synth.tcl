@@ -28,6 +28,12 @@ read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flip-flops here, ahead of synth's memory passes. Those passes
+# widen the arrays' words and pull address registers into the read ports, which renames
+# the flip-flops and adds some that the RTL does not have.
+memory_collect
+memory_map
+
 # Clock wrappers become kit cells
 techmap -map $::env(FLOW_DIR)/yosys/cells_map.v
 foreach module $::env(WRAPPER_CELLS) {
