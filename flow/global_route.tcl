@@ -18,13 +18,26 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
 # The repairs keep the global routes up to date; the nets of the cells that legalisation
-# moves are routed again.
+# moves are routed again. Legalising the top's hold buffers beside the lanes' pins moved
+# some of them far enough to leave -58 ps of hold (run r6), so hold is repaired again,
+# up to twice, on the rerouted nets.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route_timing.txt global-route
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/global_route_hold_paths.txt
 write_db $::env(LEVEL_DIR)/8_grt.odb
