@@ -404,8 +404,10 @@ scan to the column. The gaps between lanes, and between lanes and the column,
 are 4.3 to 7.9 um. The height adds up to 145.8 + 2 x 11.9 = 169.6 um.
 
 The central column is 117.1 um wide. The AXI R and AR registers sit at the
-south edge next to their pins. Above them, from y = 11.9 to 105.5 um, the four
-return-buffer memories stand in two columns of two around a 12 um spine. The
+south edge next to their pins. Above them, from y = 11.9 to 106.6 um, the four
+return-buffer memories stand in two columns of two around a 12 um spine, with
+1.08 um between the two memories of a column. Abutting memories left M4
+spacing markers between one's top pins and the other's blockage (run r4). The
 west column is mirrored (MY), so both columns face their pins, which the kit
 puts on one edge, toward the spine. The descriptor memory may not be turned,
 and upright (16.7 by 84 um) it does not fit above the return buffers: that
@@ -457,6 +459,12 @@ The RTL is frozen from run r4 on, with the outline above and a lane
 utilization of 54% at the floorplan (52.9% by sign-off's count of the routed
 lane, run r4). Later RTL changes need a reason from a report, a review or a
 failing test.
+
+Synthesis maps the RTL's register arrays to flip-flops right after
+elaboration (run r7). Before that, Yosys's memory passes widened nine arrays
+of the lane and moved address registers into read ports, so that 618
+flip-flops carried a name that is not in the RTL and sign-off's comparison
+with the RTL could not pair 358 registers. The RTL did not change for this.
 
 Power
 -----
