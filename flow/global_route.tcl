@@ -17,23 +17,22 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
-# The repairs keep the global routes up to date; the nets of the cells that legalisation
-# moves are routed again. Legalising the top's hold buffers beside the lanes' pins moved
-# some of them far enough to leave -58 ps of hold (run r6), so hold is repaired again,
-# up to twice, on the rerouted nets.
-global_route -start_incremental
+# Legalising the top's hold buffers beside the lanes' pins moved some of them far enough
+# to leave -58 ps of hold (run r6), so hold is repaired again, up to twice. The repairs
+# keep the global routes of the nets they touch up to date. An incremental route around
+# legalisation took over 20 minutes on the lane's 909 hold buffers (run r7), so the
+# detailed router takes the moved cells' nets from their old guides.
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   if {[sta::worst_slack_cmd min] >= 0} {
     break
   }
-  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
