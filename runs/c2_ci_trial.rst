@@ -22,3 +22,8 @@ longest step.
 A second trial on a clean clone of commit 122e610, with the routed lane and
 top checked in the meantime and the machine otherwise idle, passed 8 of 8 in
 about 14 minutes (``place_sju_lane`` 708 s, ``checks_sju`` 343 s).
+
+A third trial on a clean clone of commit 06a5a17, with the new synthesis of
+register arrays and the stronger bench, passed 8 of 8 in 15 minutes 15
+seconds while the lane of run r7 routed on eight other threads
+(``place_sju_lane`` 830 s, ``checks_sju`` 370 s).

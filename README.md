@@ -21,7 +21,10 @@ whole sign-off runs in both IR cases (run r5); they stay open on the items in
 the repair after global routing was left out to finish in time, and only a
 partial sign-off run has read it; its whole runs are open.
 Lane figures are from run r5 (commit `b566451`) and top figures from run r4
-(commit `cc1c55c`) unless a row names another run.
+(commit `cc1c55c`) unless a row names another run. Since then the tree stage,
+global routing, the ECO stage and synthesis have changed (runs r6 and r7,
+commits `561f2ff` to `3ccea23`), and run r7 rebuilds both levels with them; its
+figures replace these once its sign-off runs are done.
 
 ## Targets
 
@@ -91,16 +94,20 @@ measured without a top run).
   lane's global-route database, whose mean register latency is 21.8 ps below
   the routed lane's. They are rebuilt from the final lane by `make signoff`.
 - The lane misses hold at FF by 0.8 ps on 4 endpoints and has two clock pins
-  at 74 ps of slew at TT (run r5). Run r4's chain-port, slew and larger hold
-  misses are gone since the chain ports get buffers at stitching and hold
-  repair keeps a 10 ps margin. The routed-database ECO stage, which would
-  mend the rest, stopped in both runs in detailed routing ("checkConnectivity
-  break" after `global_route -end_incremental`), so run r5's final database
-  was made from the routed one without it, and `make signoff` does not yet
-  reach GDS through that stage when a routed lane needs mending.
-- The `rtl` check finds 358 RTL registers without a partner in the netlist,
-  so their fan-out fails to match, while `equiv` proves the final netlist
-  equal to the synthesized one and the bench passes on both netlists.
+  at 74 ps of slew at TT (run r5). The tree stage now gives a register far
+  from its leaf buffer a buffer of its own, and the ECO stage mends what the
+  extracted routed block misses. The ECO stage reroutes every signal net on
+  its guides, because the detailed router's incremental mode broke some 900
+  untouched nets of the lane and crashed; on run r5's lane that took 41
+  minutes at 4 threads, and at the top it would cost a whole detailed route.
+  The stage's guide check was seen to fail on a copy of the routed lane with
+  one net's guides removed; its check of markers and unwired nets has not yet
+  been seen to fail.
+- The `rtl` check found 358 RTL registers without a partner in the netlist
+  (runs r4 and r5), because Yosys's memory passes widened nine register
+  arrays and moved address registers into read ports. Synthesis now maps the
+  arrays right after elaboration; on run r7's placed lane the check proves
+  every item. Runs r4 and r5 keep the old netlists.
 - Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle stall
   while two refill credits let the return buffer drain at one beat in five
   cycles.
@@ -109,12 +116,17 @@ measured without a top run).
   load-capture-unload sequence, but compares no captured value with a model.
 - Registers whose synchronous reset overrides their enable are not gated by
   the synthesis tool.
-- Mutant survivors at the top (default draw at 36bed49): the lane BIST engine
-  writing zeros while idle, the descriptor BIST's fail flag stuck at 0 (the
-  netlist BIST simulation now catches a planted descriptor fault), the free
-  order of job setup among waiting lanes, one fewer AR in flight, and the lane
-  BIST select's lost reset. A position counter's bits 11 to 15 need fibers
-  over 2,048 coordinates and stay untested.
+- Mutant survivors (default draw, f5d711f): at the top the lane BIST engine
+  writing zeros while idle (equivalent: it writes row 0 with zeros just before
+  March C- does, and the wrapper ignores BIST writes in functional mode) and
+  the descriptor BIST's fail flag stuck at 0 (a mismatch needs a faulty
+  memory, which the bench cannot plant; the netlist BIST simulation's planted
+  descriptor fault covers the flag on the netlist); in the lane the BIST
+  select's lost reset (equivalent in the top, which loads the lane's BIST
+  enable from the same core reset on the same edge). The free order of job
+  setup and one fewer AR in flight are caught since f5d711f. A position
+  counter's bits 11 to 15 need fibers over 2,048 coordinates and stay
+  untested.
 - The assertion in `rtl/lane/sju_refill_input.sv` fires at the first edge from
   a random start, because its guard is an unreset register then.
 
@@ -134,11 +146,17 @@ levels, the lane's flow through placement, `signoff run --early` on the
 placed lane and on the top's synthesized netlist, and the floorplan check
 with its negative test.
 
-The flow:
+The flow, stage by stage or to GDS:
 
     make synth-lane floorplan-lane pdn-lane scan-lane place-lane abstract-lane
+    make chains-lane cts-lane grt-lane route-lane final-lane
     make synth-top floorplan-top pdn-top scan-top place-top image
-    make all
+    make chains-top cts-top grt-top route-top final-top
+    make signoff      # both levels to GDS, every sign-off run and our own checks
+    make handoff      # lane LEF and Liberty, top GDS, netlists, SPEF, SDC, IR maps
+
+A stage runs again when the content of its scripts, constraints or settings
+changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread count.
 
 Each stage writes `build/<level>/N_stage.odb` and its reports under
 `build/<level>/reports/`. `python3 model/sju_model.py NAME` checks a case in
