@@ -68,7 +68,8 @@ if {[info exists ::env(SPEF_FILE)]} {
   source $::env(FLOW_DIR)/clock_join.tcl
   sta::worst_slack_cmd max
   set handle [open $output_dir/${block_name}_$corner.latency w]
-  puts $handle [format "%.1f" [mean_register_arrival]]
+  set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"]
+  puts $handle [format "%.1f" [mean_arrival $registers]]
   close $handle
 }
 
