@@ -51,14 +51,7 @@ proc setup_routing {} {
   } else {
     set top_layer M7
   }
-  # The tree is estimated on M5. At the top the long wires to the lanes' clock pins,
-  # routed partly on the thinner M4, came 60 to 75 ps later than that estimate at global
-  # routing (run r7), so the top's clocks keep to M5 and above.
-  if {$::env(LEVEL) eq "sju_lane"} {
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  } else {
-    set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-  }
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set_wire_rc -clock -layer M5
 
   # In a lane M2 and M3 carry the cells' pin access, so they keep more of their tracks
