@@ -211,7 +211,7 @@ STAGE_SDC_8_grt := yes
 STAGE_SDC_8_eco := yes
 
 TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
-  TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux
+  TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux LANE_CLOCK_REPEAT_UM=50
 
 # backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS
 define backend

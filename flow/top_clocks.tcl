@@ -62,12 +62,39 @@ proc attach_lane_clocks {detached buffer_cell} {
     set source [$block findNet $net_name]
     lassign [net_driver_location $source] driver_x driver_y
     set box [[$inst findITerm clk] getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {[$box yMax] + 1000}]
     set middle [odb::dbNet_create $block ${inst_name}_clock_wire]
-    set pin_net [odb::dbNet_create $block ${inst_name}_clock_pin]
     $middle setSigType CLOCK
-    $pin_net setSigType CLOCK
     place_buffer $master ${inst_name}_clock_driver $driver_x $driver_y $source $middle
-    place_buffer $master ${inst_name}_clock_receiver [$box xMin] [expr {[$box yMax] + 1000}] $middle $pin_net
+
+    # Repeaters along the wire, first across and then up or down. Unrepeated, the wire's
+    # delay scaled less than the cells' from SS to FF, and its global-route delay came
+    # far above the placement estimate, so the lanes' inputs missed hold at FF by up to
+    # 67 ps after global routing (run r7).
+    set length_x [expr {$pin_x - $driver_x}]
+    set length_y [expr {$pin_y - $driver_y}]
+    set length [expr {abs($length_x) + abs($length_y)}]
+    set count [expr {int(ceil(double($length) / ($::env(LANE_CLOCK_REPEAT_UM) * [$block getDbUnitsPerMicron]))) - 1}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / ($count + 1)}]
+      if {$along <= abs($length_x)} {
+        set x [expr {$driver_x + ($length_x < 0 ? -$along : $along)}]
+        set y $driver_y
+      } else {
+        set x $pin_x
+        set rest [expr {$along - abs($length_x)}]
+        set y [expr {$driver_y + ($length_y < 0 ? -$rest : $rest)}]
+      }
+      set next [odb::dbNet_create $block ${inst_name}_clock_wire_$k]
+      $next setSigType CLOCK
+      place_buffer $master ${inst_name}_clock_repeater_$k $x $y $middle $next
+      set middle $next
+    }
+
+    set pin_net [odb::dbNet_create $block ${inst_name}_clock_pin]
+    $pin_net setSigType CLOCK
+    place_buffer $master ${inst_name}_clock_receiver $pin_x $pin_y $middle $pin_net
     [$inst findITerm clk] connect $pin_net
   }
   detailed_placement
