@@ -391,9 +391,11 @@ The die is a 2.5:1 rectangle. It was first sized at 390 by 156 um for lanes
 of 65 by 130 um. With clock gates a lane has about 4,500 um2 of cells after
 scan replacement, 12% over the plan (see Units and sizes). The clock tree,
 timing repair and hold buffers add about a tenth to that (run r3), and the
-54% utilization target is the finished lane's, so each lane is 73.9 by
-145.8 um and the die 423.9 by 169.6 um (run r4). This outline is fixed at
-RTL freeze.
+54% utilization target is the finished lane's, so each lane was 73.9 by
+145.8 um and the die 423.9 by 169.6 um in run r4. Mapping the register arrays
+at synthesis (run r7, see RTL freeze) added about 1% of cell area, and the
+lane grew by one placement step each way to 74.3 by 146.3 um, the die to
+425.3 by 170.1 um. This outline is fixed.
 
 The four lanes stand in a row along the south edge, lanes 0 and 1 west of a
 central column and lanes 2 and 3 east of it, unmirrored. Each lane has its
@@ -401,9 +403,9 @@ wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
 north edge. A south channel of 11.9 um runs between the lanes and the die
 edge, and a north channel of 11.9 um carries job setup, requests, BIST and
 scan to the column. The gaps between lanes, and between lanes and the column,
-are 4.3 to 7.9 um. The height adds up to 145.8 + 2 x 11.9 = 169.6 um.
+are 4.3 to 7.9 um. The height adds up to 146.3 + 2 x 11.9 = 170.1 um.
 
-The central column is 117.1 um wide. The AXI R and AR registers sit at the
+The central column is 116.6 um wide. The AXI R and AR registers sit at the
 south edge next to their pins. Above them, from y = 11.9 to 106.6 um, the four
 return-buffer memories stand in two columns of two around a 12 um spine, with
 1.08 um between the two memories of a column. Abutting memories left M4
@@ -412,8 +414,8 @@ west column is mirrored (MY), so both columns face their pins, which the kit
 puts on one edge, toward the spine. The descriptor memory may not be turned,
 and upright (16.7 by 84 um) it does not fit above the return buffers: that
 stack would need about 195 um of height. It stands instead east of the
-return-buffer stack at the column's north end, R0 at x = 245.8 um and y =
-83.2 um, with its pins toward a 6 um logic channel. Every macro is placed with
+return-buffer stack at the column's north end, R0 at x = 246.2 um and y =
+83.7 um, with its pins toward a 6 um logic channel. Every macro is placed with
 ``place_macro``, which puts its pins on the routing tracks. The fetch engine,
 descriptor queue, registers and test controller fill the rest of the column.
 
@@ -440,7 +442,7 @@ stand right under the lane's own ``join_`` pins.
    * - ``join2_*``, ``join3_*``
      - 306 each
 
-This is the combine unit's frozen order. The 1,774 south pins fit the 424 um
+This is the combine unit's frozen order. The 1,774 south pins fit the 425 um
 edge with room to spare on M5, whose pitch is 48 nm. Clocks, resets, ``irq``,
 test and scan pins go on the north edge. A lane's south edge carries 565 pins
 in 74 um and its north edge 337, all on M5.

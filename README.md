@@ -15,16 +15,15 @@ lanes (tan) along the south edge, the return-buffer and descriptor memories
 (blue) in the central column, and the top's own cells (grey) around them.
 
 **Status: not signed off.** The RTL is frozen (run r4, see the
-specification's Floorplan section). The lane is built from RTL to GDS and has
-whole sign-off runs in both IR cases (run r5); they stay open on the items in
-`signoff/pending`. The top is routed (2 spacing markers) with its GDS, but
-the repair after global routing was left out to finish in time, and only a
-partial sign-off run has read it; its whole runs are open.
-Lane figures are from run r5 (commit `b566451`) and top figures from run r4
-(commit `cc1c55c`) unless a row names another run. Since then the tree stage,
-global routing, the ECO stage and synthesis have changed (runs r6 and r7,
-commits `561f2ff` to `3ccea23`), and run r7 rebuilds both levels with them; its
-figures replace these once its sign-off runs are done.
+specification's Floorplan section). Run r7 rebuilt both levels from
+synthesis with the register arrays mapped before Yosys's memory passes
+(commits `561f2ff` to `e1cd9b1`, record in `runs/r7_rebuild.rst`): the lane
+to GDS through the ECO stage, and the top to GDS without it (3 router
+markers, 92 slew misses in the flow's extracted view). Its whole sign-off
+runs were lost once when memory ran out and are being run again. Until they
+are recorded, the lane figures below are from run r5 (commit `b566451`) and
+the top figures from run r4 (commit `cc1c55c`) unless a row names another
+run; both rest on the old netlists.
 
 ## Targets
 
