@@ -120,10 +120,10 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { "SDFH*/SE" = 0 }
+hold = { "SDFH*/SE" = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their chains and the lockup latches are inserted after synthesis; the test controller's scan enable drives the scan flops"
+reason = "scan flops, their chains and the lockup latches are inserted after synthesis; the test controller's scan enable drives the scan flops and the clock gates' test enables, and is low in functional mode"
 
 [[allow]]
 what = "unread_input"
