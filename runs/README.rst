@@ -120,3 +120,33 @@ record beside this file.
      - 0
      - 0
      - 4,951.0
+   * - r6
+     - 561f2ff
+     - sju
+     - global route, trial on run r5's lane views
+     - +0.8
+     - 0
+     - -58.4
+     - 0
+     - -
+     - -
+   * - r7
+     - 02835b3
+     - sju_lane
+     - routed, ECO, GDS, whole sign-off run (SIGNOFF PASS)
+     - +7.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 4,988.3
+   * - r7
+     - e1cd9b1
+     - sju
+     - routed without ECO, GDS, whole sign-off run in the func case
+     - -21.1
+     - -48.3
+     - -7.8 (TT)
+     - 0
+     - 3 router markers
+     - 2,757.7

@@ -112,12 +112,37 @@ runs.
 Sign-off runs
 -------------
 
-The four whole runs (lane and top, both IR cases) were started together
-with the flat-timing and netlist simulations. With no swap, memory ran out,
-and every run was lost about 35 minutes in. The lane's runs were then
-started again on their own.
+The four whole runs (lane and top, both IR cases) were first started
+together with the flat-timing and netlist simulations. With no swap, memory
+ran out and every run was lost about 35 minutes in; a second attempt with
+two lane runs and the top lost the top's run to the kernel's out-of-memory
+killer. The runs were then made one or two at a time.
+
+The lane's whole run in the func case ends in SIGNOFF PASS after its pending
+rows were removed (``signoff run signoff/sju_lane.toml --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sju_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_func_SS_ns 0.007491   setup_slack_shift_SS_ns 0.240773   hold_slack_func_FF_ns 0.003672
+   clock_slew_ps 43.185   ir_drop_pct 0.3806   power_mw 22.56   utilisation_pct 53.81   drc_violations 0
+
+The lane's first run in the shift case failed only on its stale pending rows
+and the missing record row (IR 0.23% at 12.4 mW).
+
+The top's whole run in the func case found the misses now listed in
+``signoff/pending``: the ones that the ECO stage would mend (setup -21.1 ps
+at SS, hold -7.8 ps at TT, 90 slew misses, 3 router markers), the clock
+port skew (101.5 ps at SS against 50) and slew at one lite register (220 ps
+at TT), the lanes' RTL assertion in the gate-level runs, and the top's
+crossing entries and lite-chain bounds. With the clock gates' test enables
+held low as in functional mode, ``equiv`` passes. Its power and IR checks
+read no lane report, because the lane's record run had emptied it at that
+moment.
 
 Not checked
 -----------
 
-The top's ECO stage, and the top's tree on the final lane views.
+The top's ECO stage, the top's tree on the final lane views, the top's whole
+run in the shift case, the four-state reset simulation and flat timing on
+run r7's netlists.

@@ -8,62 +8,54 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r4](runs/img/sju_routed_r4.png)
+![Routed top level, run r7](runs/img/sju_routed_r7.png)
 
-The picture shows the routed top of run r4: the four hardened
+The picture shows the routed top of run r7: the four hardened
 lanes (tan) along the south edge, the return-buffer and descriptor memories
 (blue) in the central column, and the top's own cells (grey) around them.
 
-**Status: not signed off.** The RTL is frozen (run r4, see the
-specification's Floorplan section). Run r7 rebuilt both levels from
-synthesis with the register arrays mapped before Yosys's memory passes
-(commits `561f2ff` to `e1cd9b1`, record in `runs/r7_rebuild.rst`): the lane
-to GDS through the ECO stage, and the top to GDS without it (3 router
-markers, 92 slew misses in the flow's extracted view). Its whole sign-off
-runs were lost once when memory ran out and are being run again. Until they
-are recorded, the lane figures below are from run r5 (commit `b566451`) and
-the top figures from run r4 (commit `cc1c55c`) unless a row names another
-run; both rest on the old netlists.
+**Status: not signed off.** The lane passes sign-off (SIGNOFF PASS in the
+func case, run r7, commit `21d0e27`). The top is routed with its GDS and has
+had one whole sign-off run in the func case, which leaves the items of
+`signoff/pending` open; its shift case has not run. The RTL is frozen (run
+r4); run r7 rebuilt both levels from synthesis with the register arrays
+mapped before Yosys's memory passes (commits `561f2ff` to `e1cd9b1`, record
+in `runs/r7_rebuild.rst`). Figures are from run r7 unless a row names another
+run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane setup, SS (func, shift, bist) | WNS >= 0 | +27.1, +231.2, +27.1 ps (sign-off, extracted; TNS 0) | r5 |
-| Lane setup, TT and FF (func) | WNS >= 0 | +171.2 and +218.2 ps | r5 |
-| Lane hold, FF (every mode) | WNS >= 0 | -0.8 ps on 4 endpoints (TNS -2.1 ps), miss | r5 |
-| Lane hold, SS and TT | WNS >= 0 | +12.8 and +8.7 ps | r5 |
-| Top setup, SS (func, shift) | WNS >= 0 | -362.7 ps (5 endpoints), -46.2 ps (3), miss; routed without the repair after global routing | r4 |
-| Top hold (func SS, shift SS) | WNS >= 0 | -295.7 ps (293 endpoints), -640.9 ps (507), miss; same | r4 |
+| Lane setup, SS (func, shift, bist) | WNS >= 0 | +7.5, +240.8, +7.5 ps (sign-off, extracted; TNS 0) | r7 |
+| Lane setup, TT and FF (func) | WNS >= 0 | +137.4 and +182.3 ps | r7 |
+| Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +24.9, +12.9, +3.7 ps | r7 |
+| Top setup, SS (func) | WNS >= 0 | -21.1 ps (5 endpoints, 48.3 ps in all), miss; ECO stage not run | r7 |
+| Top hold (func) | WNS >= 0 | -7.8 ps at TT (1 endpoint), output hold -3.2 ps at TT, miss; same | r7 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | b1, unchanged in r4's bench run |
-| Lane cells | about 26,000 (lock: 52,000) | 25,355 logic cells in the final netlist, 32,451 placed | r5 |
-| Top's own cells | about 16,000 (lock: 32,000) | 19,834 placed after the tree | r4 |
-| SLVT share | at most 35% of cells | lane 16.4% (r5), top 14.3% after the tree (r4) | r5, r4 |
-| Hold buffers | under 8% of cell area | lane 4.75% (r5), top 6.46% after the tree (r4) | r5, r4 |
-| Lane utilization | 54% | 54.0% routed (sign-off) | r5 |
-| Outline | 2.5:1 | 423.90 x 169.56 um (2.500:1) | r4 |
-| Top channels | at most 12 um | 11.88 um widest | r4 |
-| South-edge pin order | the combine unit's order | 1,774 pins in order | r4 |
-| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r4 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.32% (VSS) at 22.6 mW; top not run | r5 |
-| Static IR drop, shift case | as above | lane 0.17% (VSS) at 12.2 mW; top not run | r5 |
-| Lane DRC, LVS | clean | 0 violations (16,436 stock markers), LVS clean, router clean | r5 |
-| Lane clock-pin slew at TT | at most 60 ps | 74.1 ps at 2 pins, miss | r5 |
-| Top DRC, LVS | clean | 2 router spacing markers where two macros abut; GDS written, decks not run | r4 |
-| Mutants | 85% of 30, 70% of 20 control | met at both levels | r5 (lane), c2 |
-| Coverage | 90% lines and branches | met at both levels, in CI | r5 (lane), c2 |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r7 (bench of both runs) |
+| Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,699 placed | r7 |
+| Top's own cells | about 16,000 (lock: 32,000) | 20,304 placed | r7 |
+| SLVT share | at most 35% of cells | lane 15.5%, top 11.1% | r7 |
+| Hold buffers | under 8% of cell area | lane 4.49%, top 7.93% | r7 |
+| Lane utilization | 54% | 53.8% routed (sign-off) | r7 |
+| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1) | r7 |
+| Top channels | at most 12 um | 11.88 um widest | r7 |
+| South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW; top see below | r7 |
+| Static IR drop, shift case | as above | lane 0.23% at 12.4 mW (first r7 run); top not run | r7 |
+| Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
+| Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
+| Top DRC, LVS | clean | LVS clean; 3 router markers (2 M2 spacing at a return buffer's pins, 1 M6 short at lane 1's edge) | r7 |
+| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; met at the top | r7 |
+| Coverage | 90% lines and branches | lane 99.3% and 98.7%; met at the top, in CI | r7 |
 
-Our own checks on the final netlists (run r5's lane in run r4's top): the
-scan shift through all 128 chains, the BIST of all 13 macros (and its planted
-faults, on run r4's netlists), and the four-state reset all pass. Flat timing
-across the levels fails, as the top's partial sign-off run does: setup WNS
--352.3 ps at SS (func and bist) and -284.5 ps (shift), hold WNS -295.7 ps at
-SS and -334.7 ps at FF (func); the paths between lanes and top reach -352.3 ps
-of setup and -35.3 ps of hold in func, and in shift they hold by +44.9 ps at
-SS but miss by 12.4 ps at FF. The targets script passed 12
-of 15 on run r4 (lane utilization then 1.1 points under, the two IR sums not
-measured without a top run).
+Our own checks on run r7's final netlists: the scan shift through all 128
+chains and the BIST of all 13 macros pass. The four-state reset simulation
+and flat timing across the levels were not run on run r7: run together with
+the sign-off runs they ran the machine out of memory. The targets script
+passes 13 of 15 on run r7; the two IR sums wait for the top's IR figures.
 
 ## Work items
 
@@ -76,37 +68,44 @@ measured without a top run).
 | Flow through placement at both levels, CI | closed |
 | Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
 | Clock trees with macro and lane balancing | closed at both levels |
-| Lane routing, GDS, views, sign-off in both IR cases | runs done; misses in `signoff/pending` |
-| Top detailed routing, GDS, sign-off | routed with GDS (run r4); whole sign-off runs open |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; flat timing needs the routed top |
-| Hand-off views (`make handoff`) | written; needs the top's GDS |
+| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in the func case (r7); the shift case's record run is below |
+| Top detailed routing, GDS, sign-off | routed with GDS (r7, ECO stage not run); one whole run in the func case, open items in `signoff/pending`; shift case not run |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan and BIST pass on r7, reset and flat timing not run on r7 |
+| Hand-off views (`make handoff`) | written; not yet built from run r7 |
 
 ## Open items and known weaknesses
 
-- The top's routed database of run r4 skipped the repair after global
-  routing, which had not finished after 110 minutes; its slack, slew and the
-  abutting macros' spacing markers are open. Its global routing needs the
-  lower track derating of run r4: the first try with the lanes' settings left
-  69,181 overflows in the south channel, where the refill buses run to the
-  lanes' south pins.
-- The top's tree and routing in r4 used lane timing views written from the
-  lane's global-route database, whose mean register latency is 21.8 ps below
-  the routed lane's. They are rebuilt from the final lane by `make signoff`.
-- The lane misses hold at FF by 0.8 ps on 4 endpoints and has two clock pins
-  at 74 ps of slew at TT (run r5). The tree stage now gives a register far
-  from its leaf buffer a buffer of its own, and the ECO stage mends what the
-  extracted routed block misses. The ECO stage reroutes every signal net on
-  its guides, because the detailed router's incremental mode broke some 900
-  untouched nets of the lane and crashed; on run r5's lane that took 41
-  minutes at 4 threads, and at the top it would cost a whole detailed route.
-  The stage's guide check was seen to fail on a copy of the routed lane with
-  one net's guides removed; its check of markers and unwired nets has not yet
-  been seen to fail.
+- The top of run r7 went from detailed routing to its final stage without
+  the ECO stage, which reroutes every signal net (about 45 minutes at the
+  top) because the detailed router's incremental mode broke some 900
+  untouched nets of the lane and crashed. Its extracted view then read
+  setup -15.0 ps, hold -16.7 ps and 92 slew misses, and sign-off found the
+  slack, slew and router misses in `signoff/pending`. The ECO stage's guide
+  check was seen to fail on a copy of the routed lane with one net's guides
+  removed; its check of markers and unwired nets has not yet been seen to
+  fail.
+- The top's tree and routing in run r7 read lane views written from the
+  routed lane before its ECO (mean register latency 314.4 ps at SS, against
+  311.4 ps in the final views), so `make final-top` builds the top's tree
+  again from the final views.
+- Lane routing in run r7 took 75 minutes, three times run r5's: global
+  routing added 909 hold buffers, and about 800 of the lane's 3,062 hold
+  buffers stand in three 10 um squares beside the first prefetch memory and
+  the south edge.
+- The top's gate-level runs fail on the assertion in
+  `rtl/lane/sju_refill_input.sv`, which fires at the first edges from a
+  random start because its guard is an unreset register. It needs a reset
+  guard, an RTL change after the freeze for which the failing check is the
+  reason.
+- The top's crossing entries for the reset inputs match no crossing, and the
+  reset check takes `u_counters.beat_in` for a synchronizer. The chain hops
+  from clk registers into the lite registers' scan inputs have no bound in
+  func and bist, and the lite register `u_regs.irq` sees 220 ps of clock
+  slew at TT.
 - The `rtl` check found 358 RTL registers without a partner in the netlist
-  (runs r4 and r5), because Yosys's memory passes widened nine register
+  in runs r4 and r5, because Yosys's memory passes widened nine register
   arrays and moved address registers into read ports. Synthesis now maps the
-  arrays right after elaboration; on run r7's placed lane the check proves
-  every item. Runs r4 and r5 keep the old netlists.
+  arrays right after elaboration, and the check passes on run r7's lane.
 - Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle stall
   while two refill credits let the return buffer drain at one beat in five
   cycles.
@@ -126,8 +125,6 @@ measured without a top run).
   setup and one fewer AR in flight are caught since f5d711f. A position
   counter's bits 11 to 15 need fibers over 2,048 coordinates and stay
   untested.
-- The assertion in `rtl/lane/sju_refill_input.sv` fires at the first edge from
-  a random start, because its guard is an unreset register then.
 
 ## Using the repository
 
