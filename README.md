@@ -43,7 +43,7 @@ run.
 | Top channels | at most 12 um | 11.88 um widest | r7 |
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
 | Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW; top see below | r7 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.26% (VSS) at 120.2 mW, sum 1.64% | r7 (top: `--only power,ir`) |
 | Static IR drop, shift case | as above | lane 0.23% at 12.4 mW (first r7 run); top not run | r7 |
 | Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
@@ -55,7 +55,7 @@ Our own checks on run r7's final netlists: the scan shift through all 128
 chains and the BIST of all 13 macros pass. The four-state reset simulation
 and flat timing across the levels were not run on run r7: run together with
 the sign-off runs they ran the machine out of memory. The targets script
-passes 13 of 15 on run r7; the two IR sums wait for the top's IR figures.
+passes 13 of 15 on run r7; it was run before the top's IR figure, and the shift case's sum waits for the top's shift run.
 
 ## Work items
 
