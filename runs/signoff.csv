@@ -17,3 +17,21 @@ sju_lane,setup_slack_ns,0.007491
 sju_lane,synth_cells,28862
 sju_lane,timed_endpoints,42035
 sju_lane,wire_length_um,286024
+sju_lane-shift,bench_cycles,2355
+sju_lane-shift,bench_elements_per_kcycle,3977
+sju_lane-shift,bench_full_rate_end_ns,5737
+sju_lane-shift,bench_full_rate_start_ns,523
+sju_lane-shift,bench_shift_power_end_ns,1782
+sju_lane-shift,bench_shift_power_start_ns,1532
+sju_lane-shift,cell_area_um2,4988.34
+sju_lane-shift,core_area_um2,10401.7
+sju_lane-shift,die_area_um2,10873.6
+sju_lane-shift,excepted_endpoints,0
+sju_lane-shift,exceptions,2
+sju_lane-shift,hold_slack_ns,0.003672
+sju_lane-shift,period_ns,1
+sju_lane-shift,power_mw,12.4176
+sju_lane-shift,setup_slack_ns,0.007491
+sju_lane-shift,synth_cells,28862
+sju_lane-shift,timed_endpoints,42035
+sju_lane-shift,wire_length_um,286024

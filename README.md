@@ -14,8 +14,8 @@ The picture shows the routed top of run r7: the four hardened
 lanes (tan) along the south edge, the return-buffer and descriptor memories
 (blue) in the central column, and the top's own cells (grey) around them.
 
-**Status: not signed off.** The lane passes sign-off (SIGNOFF PASS in the
-func case, run r7, commit `21d0e27`). The top is routed with its GDS and has
+**Status: not signed off.** The lane passes sign-off (SIGNOFF PASS in both
+IR cases, run r7, commits `21d0e27` and later). The top is routed with its GDS and has
 had one whole sign-off run in the func case, which leaves the items of
 `signoff/pending` open; its shift case has not run. The RTL is frozen (run
 r4); run r7 rebuilt both levels from synthesis with the register arrays
@@ -31,7 +31,7 @@ run.
 | Lane setup, TT and FF (func) | WNS >= 0 | +137.4 and +182.3 ps | r7 |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +24.9, +12.9, +3.7 ps | r7 |
 | Top setup, SS (func) | WNS >= 0 | -21.1 ps (5 endpoints, 48.3 ps in all), miss; ECO stage not run | r7 |
-| Top hold (func) | WNS >= 0 | -7.8 ps at TT (1 endpoint), output hold -3.2 ps at TT, miss; same | r7 |
+| Top hold (func, shift) | WNS >= 0 | func -16.7 ps at FF (3 endpoints), output hold -10.8 ps at FF; shift -517.6 ps at SS at lane 3's scan inputs (339 endpoints), miss | r7 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r7 (bench of both runs) |
 | Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,699 placed | r7 |
@@ -44,10 +44,10 @@ run.
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
 | Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 |
 | Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.26% (VSS) at 120.2 mW, sum 1.64% | r7 (top: `--only power,ir`) |
-| Static IR drop, shift case | as above | lane 0.23% at 12.4 mW (first r7 run); top not run | r7 |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW; top not run | r7 |
 | Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
-| Top DRC, LVS | clean | LVS clean; 3 router markers (2 M2 spacing at a return buffer's pins, 1 M6 short at lane 1's edge) | r7 |
+| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (154,676 stock markers), LVS clean; 3 router markers (2 M2 spacing at a return buffer's pins, 1 M6 short at lane 1's edge) | r7 |
 | Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; met at the top | r7 |
 | Coverage | 90% lines and branches | lane 99.3% and 98.7%; met at the top, in CI | r7 |
 
@@ -68,7 +68,7 @@ passes 13 of 15 on run r7; it was run before the top's IR figure, and the shift 
 | Flow through placement at both levels, CI | closed |
 | Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
 | Clock trees with macro and lane balancing | closed at both levels |
-| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in the func case (r7); the shift case's record run is below |
+| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r7) |
 | Top detailed routing, GDS, sign-off | routed with GDS (r7, ECO stage not run); one whole run in the func case, open items in `signoff/pending`; shift case not run |
 | Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan and BIST pass on r7, reset and flat timing not run on r7 |
 | Hand-off views (`make handoff`) | written; not yet built from run r7 |
@@ -102,6 +102,10 @@ passes 13 of 15 on run r7; it was run before the top's IR figure, and the shift 
   from clk registers into the lite registers' scan inputs have no bound in
   func and bist, and the lite register `u_regs.irq` sees 220 ps of clock
   slew at TT.
+- The flow repairs hold in the functional constraints, where the scan inputs
+  are cut, so at the top the shift mode misses hold by 517.6 ps from the
+  scan input ports to lane 3's scan inputs. Hold repair in the shift
+  constraints too is the next step for the tree and route stages.
 - The `rtl` check found 358 RTL registers without a partner in the netlist
   in runs r4 and r5, because Yosys's memory passes widened nine register
   arrays and moved address registers into read ports. Synthesis now maps the
