@@ -127,18 +127,31 @@ rows were removed (``signoff run signoff/sju_lane.toml --record``):
    setup_slack_func_SS_ns 0.007491   setup_slack_shift_SS_ns 0.240773   hold_slack_func_FF_ns 0.003672
    clock_slew_ps 43.185   ir_drop_pct 0.3806   power_mw 22.56   utilisation_pct 53.81   drc_violations 0
 
-The lane's first run in the shift case failed only on its stale pending rows
-and the missing record row (IR 0.23% at 12.4 mW).
+The lane's shift case also ends in SIGNOFF PASS (IR 0.23% at 12.4 mW) and
+is recorded.
 
-The top's whole run in the func case found the misses now listed in
-``signoff/pending``: the ones that the ECO stage would mend (setup -21.1 ps
-at SS, hold -7.8 ps at TT, 90 slew misses, 3 router markers), the clock
-port skew (101.5 ps at SS against 50) and slew at one lite register (220 ps
-at TT), the lanes' RTL assertion in the gate-level runs, and the top's
-crossing entries and lite-chain bounds. With the clock gates' test enables
-held low as in functional mode, ``equiv`` passes. Its power and IR checks
-read no lane report, because the lane's record run had emptied it at that
-moment.
+The top's whole run in the func case proves ``equiv`` and ``rtl`` (with the
+clock gates' test enables held low, as the scan enable is in functional
+mode), passes DRC on 155 of the die's 774 windows and LVS, and leaves these
+misses, each now in ``signoff/pending``:
+
+.. code-block:: text
+
+   setup/func/SS    -21.1 ps  m_axi_rdata[19] to u_axi_read.beat_data[19]; 5 of 8969 endpoints
+   hold/func/FF     -16.7 ps  u_regs.error[0] to u_regs.irq SI; 3 of 8964 endpoints
+   hold/shift/SS   -517.6 ps  scan_in[94] to u_lane3/scan_in[94]; 339 of 9622 endpoints
+   port_skew/func/SS 101.5 ps (at most 50), u_test_ctrl.scan_frame early
+   slew/func/TT     220.2 ps at u_regs.irq/CLK (at most 60)
+   slew/func/SS     90 pins over, worst 0.406 ns (at most 0.32)
+
+The setup, func hold and slew misses are the ones that the ECO stage would
+mend. The shift hold miss comes from the flow, which repairs hold in the
+functional constraints, where the scan inputs are cut. The gate-level runs
+fail on the lanes' RTL assertion, and the crossing entries for the resets
+match no crossing. Its power and IR checks read no lane report, because the
+lane's record run had emptied it at that moment; a run with ``--only
+power,ir`` right after gave 120.2 mW and 1.26% (VSS), 1.64% with the lane's
+0.38%.
 
 Not checked
 -----------
