@@ -27,3 +27,7 @@ A third trial on a clean clone of commit 06a5a17, with the new synthesis of
 register arrays and the stronger bench, passed 8 of 8 in 15 minutes 15
 seconds while the lane of run r7 routed on eight other threads
 (``place_sju_lane`` 830 s, ``checks_sju`` 370 s).
+
+A fourth trial on a clean clone of commit 3bc85ba, after run r7's sign-off
+records, passed 8 of 8 in 15 minutes 47 seconds (``place_sju_lane`` 853 s,
+``checks_sju`` 345 s).
