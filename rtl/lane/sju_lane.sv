@@ -198,4 +198,36 @@ module sju_lane #(
     .st_busy        (st_busy)
   );
 
+`ifndef SYNTHESIS
+  // Refill input check: a beat lands in a tagged, empty entry. It starts once the lane has
+  // been held in reset for four cycles, and stops with the scan enable until the next such
+  // reset, because the registers then hold shifted patterns: in the first lane pulse of a
+  // frame the top's registers have already shifted. Before the first reset, in a
+  // gate-level run from a random start, the reset and the refill bus come from the top's
+  // unreset registers for up to three cycles. It stands at the module's end, outside
+  // synthesis, so that the netlist does not move.
+  int unsigned check_reset_cycles = 0;
+  bit check_armed = 1'b0;
+  always @(posedge u_fetch.u_input.clk) begin
+    if (scan_en) begin
+      check_reset_cycles <= 0;
+      check_armed <= 1'b0;
+    end else if (!u_fetch.u_input.rst_n) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+      if (check_reset_cycles >= 3) begin
+        check_armed <= 1'b1;
+      end
+    end else begin
+      check_reset_cycles <= 0;
+    end
+  end
+
+  always @(posedge u_fetch.u_input.clk) begin
+    if (check_armed && !scan_en && u_fetch.u_input.rst_n && u_fetch.u_input.rf_valid) begin
+      assert (u_fetch.u_input.entry_tagged[u_fetch.u_input.write_pointer]
+              && !u_fetch.u_input.entry_valid[u_fetch.u_input.write_pointer]);
+    end
+  end
+`endif
+
 endmodule

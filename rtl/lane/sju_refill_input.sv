@@ -139,10 +139,10 @@ module sju_refill_input
     end
   end
 
-  // a beat lands in a tagged, empty entry
+  // a beat lands in a tagged, empty entry: checked in sju_lane, which sees the scan enable
   always @(posedge clk) begin
     if (rst_n && rf_valid) begin
-      assert (entry_tagged[write_pointer] && !entry_valid[write_pointer]);
+      // (the check stood here, unguarded against scan and a start before reset)
     end
   end
 
