@@ -153,18 +153,8 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test mode passes the reset pins around their synchronizers; the tester changes them only while no clock runs"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["desc_ready", "m_axi_arvalid", "m_axi_rready", "join0_valid", "join1_valid", "join2_valid", "join3_valid"]
-reason = "the raw core reset forces the handshake outputs low within the cycle, bounded by set_max_delay"
-
-[[crossing]]
-scheme = "other"
-from = ["lite_rst_n"]
-to = ["s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid"]
-reason = "the raw lite reset forces the AXI4-Lite ready and valid outputs low within the cycle, bounded by set_max_delay"
-
+# The raw reset pins also force the handshake outputs low, a path to ports only, which the
+# SDC bounds by set_max_delay; a crossing ends at a register, so it needs no entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]

@@ -475,8 +475,12 @@ module sju
     end
   end
 
+  // A beat counts from the lane's own valid, not the pin's, which the raw reset gates:
+  // the counter registers would otherwise take the asynchronous reset pin as data. The
+  // two differ only between the reset pin falling and the synchronized reset clearing
+  // the counters.
   for (genvar lane = 0; lane < 4; lane++) begin : g_group_beat
-    assign group_beat[lane] = join_valid[lane] && join_ready[lane]
+    assign group_beat[lane] = lane_join_valid[lane] && join_ready[lane]
                               && (lane_join_data[lane][JOIN_MASK_MSB:JOIN_MASK_LSB] != '0);
   end
 
