@@ -142,11 +142,16 @@ set_output_delay {*}$core_clock -max 500 $status_outputs
 set_output_delay {*}$core_clock -min 0 $status_outputs
 
 # scan data
-# Each chain enters lane 3 and leaves from the top's own segment, so in shift scan_in
-# counts from shift_lane3 and scan_out from shift_top. Outside shift the scan pins still
-# reach registers, so they get a budget that leaves the lane its own 500 ps.
+# Each chain enters lane 3 and leaves from the top's own segment. The tester changes the
+# scan pins once a frame, at its start, which scan_frame marks: scan_out then shows the
+# top segment's new bit, and lane 3 takes scan_in 4 ns later, at the frame's last pulse.
+# So in shift both count from shift_top. Against shift_lane3, whose registers the top
+# cannot see inside the lane, scan_in would count from that clock's ideal edge, and the
+# lane's latency behind its clock pin would read as a hold miss of half a nanosecond that
+# the tester never makes (run r7). Outside shift the scan pins still reach registers, so
+# they get a budget that leaves the lane its own 500 ps.
 if {$top_mode eq "shift"} {
-  set scan_in_clock [at_mean_arrival shift_lane3]
+  set scan_in_clock [at_mean_arrival shift_top]
   set scan_out_clock [at_mean_arrival shift_top]
   set scan_budget 2000
 } else {
@@ -168,7 +173,15 @@ set_output_delay {*}$scan_out_clock -min 0 [get_ports scan_out*]
 # nothing.
 if {$top_mode ne "shift"} {
   set_false_path -through [get_pins u_lane*/scan_in*]
-  set_false_path -through [get_pins u_lane*/scan_out*]
+  set_false_path -through [get_pins u_lane*/scan_out*] -to [get_clocks clk]
+}
+
+# A chain's top segment that starts on a register of the lite domain takes lane 0's
+# scan_out across from clk to lite_clk. The path carries no data outside shift, as above,
+# but as a crossing it keeps a bound of one lite_clk cycle, with no hold check.
+if {$top_mode ne "shift"} {
+  set_max_delay 2000 -ignore_clock_latency -through [get_pins u_lane*/scan_out*] -to [get_clocks lite_clk]
+  set_false_path -hold -through [get_pins u_lane*/scan_out*] -to [get_clocks lite_clk]
 }
 
 # resets and scan enable

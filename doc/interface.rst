@@ -450,7 +450,10 @@ sequence. ``scan_en`` is synchronized by two ``clk`` flip-flops. A rise of the
 synchronized enable starts a shift: after eight idle cycles, frames of five
 ``clk`` cycles follow, each giving one pulse of ``shift_top``, ``shift_lane0``,
 ``shift_lane1``, ``shift_lane2`` and ``shift_lane3`` in that order, one a cycle.
-``scan_frame`` is high in the cycle of each ``shift_top`` pulse. A fall of the
+``scan_frame`` is high in the cycle of each ``shift_top`` pulse. The tester
+changes ``scan_in`` once a frame, within 2 ns of that pulse's clock edge, so
+that lane 3 takes it at the frame's last pulse, and reads ``scan_out``, which
+the ``shift_top`` pulse changes, by the end of the frame. A fall of the
 synchronized enable ends the shift after the current frame. Eight idle cycles
 later, exactly one capture pulse goes to all five groups in the same ``clk``
 cycle, and the controller then idles until ``scan_en`` rises again. Reset pins
