@@ -74,6 +74,16 @@ define stamp
 	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# netlist_stamp FILE,NETLIST: the hash of the synthesised netlist without its attribute
+# lines, which carry source line numbers. The floorplan depends on it, so an RTL edit that
+# leaves the gates as they were (a comment, a simulation-only check) rebuilds nothing after
+# synthesis.
+define netlist_stamp
+	+@mkdir -p $(dir $(1))
+	+@grep -v '^ *(\*.*\*) *$$' $(2) | sha256sum > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
 SYNTH_VARIABLES     := LIB_FILES_SS MACRO_LIBS DFF_LIB_FILE DONT_USE_CELLS TIEHI_CELL TIELO_CELL \
   BUFFER_CELL ABC_DRIVER_CELL ABC_LOAD_FF WRAPPER_CELLS CLOCK_PERIOD_PS SYNTH_UNIT_DEPTH \
   CLOCK_GATE_MIN_FLOPS
@@ -120,7 +130,10 @@ $(LANE)/1_synth.v: $(LANE)/stamps/1_synth
 	  LEVEL_DIR=$(LANE) SYNTH_TOP=sju_lane SYNTH_FILES="$(LANE_SOURCES)" SYNTH_BLACKBOXES="" \
 	  LIB_FILES="$(LIB_FILES_SS)" yosys -c flow/yosys/synth.tcl)
 
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v $(LANE)/stamps/2_floorplan
+$(LANE)/stamps/1_netlist: $(LANE)/1_synth.v FORCE
+	$(call netlist_stamp,$@,$<)
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/1_netlist $(LANE)/stamps/2_floorplan
 	$(call run,$(LANE)/logs/2_floorplan.log, \
 	  LEVEL=sju_lane LEVEL_DIR=$(LANE) $(OPENROAD) flow/floorplan.tcl && \
 	  LEVEL_DIR=$(LANE) $(OPENROAD_PYTHON) flow/floorplan_lane.py && \
@@ -166,7 +179,10 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	  LEVEL_DIR=$(TOP) SYNTH_TOP=sju SYNTH_FILES="$(TOP_SOURCES)" SYNTH_BLACKBOXES=sju_lane \
 	  LIB_FILES="$(LIB_FILES_SS)" yosys -c flow/yosys/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE)/sju_lane.lef $(TOP)/stamps/2_floorplan
+$(TOP)/stamps/1_netlist: $(TOP)/1_synth.v FORCE
+	$(call netlist_stamp,$@,$<)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/1_netlist $(LANE)/sju_lane.lef $(TOP)/stamps/2_floorplan
 	$(call run,$(TOP)/logs/2_floorplan.log, \
 	  LEVEL=sju LEVEL_DIR=$(TOP) LANE_LEF=$(LANE)/sju_lane.lef $(OPENROAD) flow/floorplan.tcl && \
 	  LEVEL_DIR=$(TOP) $(OPENROAD_PYTHON) flow/floorplan_top.py && \
@@ -210,7 +226,8 @@ STAGE_SDC_7_cts   := yes
 STAGE_SDC_8_grt := yes
 STAGE_SDC_8_eco := yes
 
-TOP_BACKEND_ENV := LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
+# The top's back end runs on eight threads, the lane's on four; each run repeats at its count.
+TOP_BACKEND_ENV := THREADS=8 LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
   TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux LANE_CLOCK_REPEAT_UM=50
 
 # backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS
@@ -232,7 +249,7 @@ $(1)/8_grt.odb: $(1)/7_cts.odb $(1)/stamps/8_grt
 
 $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 	$$(call run,$(1)/logs/8_route.log, \
-	  LEVEL_DIR=$(1) $$(OPENROAD) flow/detail_route.tcl)
+	  LEVEL_DIR=$(1) $(5) $$(OPENROAD) flow/detail_route.tcl)
 
 $(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
 	$$(call run,$(1)/logs/8_eco.log, \
