@@ -52,6 +52,34 @@ proc detach_lane_clocks {} {
   return $detached
 }
 
+# Repeaters every LANE_CLOCK_REPEAT_UM along a clock wire from (X0, Y0) to (X1, Y1),
+# first across and then up or down, named PREFIX_repeater_K on nets PREFIX_wire_K. Returns
+# the net that the last repeater drives, or INPUT where the wire needs none.
+proc repeat_clock_wire {master prefix input x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set length_x [expr {$x1 - $x0}]
+  set length_y [expr {$y1 - $y0}]
+  set length [expr {abs($length_x) + abs($length_y)}]
+  set count [expr {int(ceil(double($length) / ($::env(LANE_CLOCK_REPEAT_UM) * [$block getDbUnitsPerMicron]))) - 1}]
+  set middle $input
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / ($count + 1)}]
+    if {$along <= abs($length_x)} {
+      set x [expr {$x0 + ($length_x < 0 ? -$along : $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($length_x)}]
+      set y [expr {$y0 + ($length_y < 0 ? -$rest : $rest)}]
+    }
+    set next [odb::dbNet_create $block ${prefix}_wire_$k]
+    $next setSigType CLOCK
+    place_buffer $master ${prefix}_repeater_$k $x $y $middle $next
+    set middle $next
+  }
+  return $middle
+}
+
 proc attach_lane_clocks {detached buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -72,25 +100,7 @@ proc attach_lane_clocks {detached buffer_cell} {
     # delay scaled less than the cells' from SS to FF, and its global-route delay came
     # far above the placement estimate, so the lanes' inputs missed hold at FF by up to
     # 67 ps after global routing (run r7).
-    set length_x [expr {$pin_x - $driver_x}]
-    set length_y [expr {$pin_y - $driver_y}]
-    set length [expr {abs($length_x) + abs($length_y)}]
-    set count [expr {int(ceil(double($length) / ($::env(LANE_CLOCK_REPEAT_UM) * [$block getDbUnitsPerMicron]))) - 1}]
-    for {set k 1} {$k <= $count} {incr k} {
-      set along [expr {$length * $k / ($count + 1)}]
-      if {$along <= abs($length_x)} {
-        set x [expr {$driver_x + ($length_x < 0 ? -$along : $along)}]
-        set y $driver_y
-      } else {
-        set x $pin_x
-        set rest [expr {$along - abs($length_x)}]
-        set y [expr {$driver_y + ($length_y < 0 ? -$rest : $rest)}]
-      }
-      set next [odb::dbNet_create $block ${inst_name}_clock_wire_$k]
-      $next setSigType CLOCK
-      place_buffer $master ${inst_name}_clock_repeater_$k $x $y $middle $next
-      set middle $next
-    }
+    set middle [repeat_clock_wire $master ${inst_name}_clock $middle $driver_x $driver_y $pin_x $pin_y]
 
     set pin_net [odb::dbNet_create $block ${inst_name}_clock_pin]
     $pin_net setSigType CLOCK
@@ -172,4 +182,185 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
   if {$round == 20} {
     error "lane clocks not balanced after 20 rounds"
   }
+
+  # Then the top's own registers, on the tree as the lanes leave it
+  repeat_far_clock_sinks
+  balance_port_registers $buffer_cell $step_ps [file rootname $file]_ports.txt
+}
+
+# The top's lite registers are few and spread over the die, so a far sink's buffer beside
+# its leaf driver still drove 115 um of wire, and two registers behind it, one of them the
+# port register of irq, read 220 ps of clock slew at TT (run r7). Each far sink gets a
+# chain of its own instead: repeaters along the wire, and the last buffer beside the
+# register. A chain from the leaf net brought irq 114 ps after its clock's mean, so a chain
+# that ends more than 20 ps after the mean of the registers behind the same clock gate is
+# fed from the leaf's parent net instead, and so on up to the gate.
+proc clock_ancestors {net} {
+  set nets [list $net]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $nets
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend nets $net
+  }
+}
+
+proc repeat_far_clock_sinks {} {
+  set block [ord::get_db_block]
+  set count 0
+  set raised 0
+  foreach buffer [$block getInsts] {
+    if {![string match far_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set master [$buffer getMaster]
+    set leaf [[$buffer findITerm A] getNet]
+    set ancestors [clock_ancestors $leaf]
+    sta::worst_slack_cmd max
+    set target [mean_arrival [register_clock_pins [tree_nets [lindex $ancestors end]]]]
+    lassign [$buffer getLocation] x0 y0
+    set sinks {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set chains {}
+    foreach sink $sinks {
+      set name [$buffer getName]_[incr count]
+      lassign [[$sink getInst] getLocation] x1 y1
+      set middle [repeat_clock_wire $master $name $leaf $x0 $y0 $x1 $y1]
+      set last [odb::dbNet_create $block ${name}_sink]
+      $last setSigType CLOCK
+      place_buffer $master ${name}_receiver $x1 $y1 $middle $last
+      $sink disconnect
+      $sink connect $last
+      set first [$block findInst ${name}_repeater_1]
+      if {$first eq "NULL"} {
+        set first [$block findInst ${name}_receiver]
+      }
+      lappend chains [list [$first findITerm A] [get_pins [[$sink getInst] getName]/CLK]]
+    }
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+
+    foreach chain $chains {
+      lassign $chain input sink_pin
+      for {set level 1} {$level < [llength $ancestors]} {incr level} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        if {[pin_arrival $sink_pin] - $target <= 20.0} {
+          break
+        }
+        $input disconnect
+        $input connect [lindex $ancestors $level]
+        incr raised
+      }
+    }
+  }
+  puts "gave $count far clock sinks a repeated wire of their own, $raised steps up the tree"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Port registers: sign-off holds each clock's registers on port paths within 5% of its
+# period of their mean. The test controller's registers stay on the ungated clock beside
+# the tree's root, and the lanes' balance moves the top's group clock after them:
+# scan_frame was clocked 101 ps before the mean at SS (run r7), and the registers behind
+# one AXI read clock gate 50 ps before it. A leaf net whose port registers lie more than
+# half the limit (25 ps for clk, 50 for lite_clk) before their clock's mean gets delay
+# buffers at its root, a step each, to come within half a step of the mean, in up to four
+# rounds. Each buffer also moves the mean, so leaves within the tolerance are left alone.
+# Late leaves are only reported.
+proc port_register_pins {ports direction} {
+  set pins {}
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $ports -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  } else {
+    set ends [find_timing_paths -to $ports -group_path_count 10000 -endpoint_path_count 100]
+  }
+  foreach end $ends {
+    if {$direction eq "input"} {
+      set pin [get_property $end endpoint]
+    } else {
+      set pin [get_property $end startpoint]
+      if {[get_property $pin direction] eq "input"} {
+        continue
+      }
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set pins [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  return [dict values $pins]
+}
+
+proc balance_port_registers {buffer_cell step_ps file} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  set handle [open $file w]
+  puts $handle "port registers' clock arrival against their clock's mean (ps), per leaf net"
+  # clock, tolerance (half of sign-off's limit, 5% of the period), input and output ports
+  set groups [list \
+    clk 25.0 [list [get_ports {m_axi_r* m_axi_arready desc_valid desc_data* join*_ready}] \
+              [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready desc_ready join*_valid join*_data* scan_frame mbist_done mbist_fail}]] \
+    lite_clk 50.0 [list [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}] \
+                   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]]]
+  for {set round 0} {$round < 4} {incr round} {
+    sta::worst_slack_cmd max
+    set inserts {}
+    foreach {clock tolerance_ps ports} $groups {
+      lassign $ports inputs outputs
+      set pins [concat [port_register_pins $inputs input] [port_register_pins $outputs output]]
+      set mean [mean_arrival $pins]
+      set leaves {}
+      set leaf_nets {}
+      foreach pin $pins {
+        set net [get_nets -of_objects $pin]
+        dict lappend leaves [get_full_name $net] [pin_arrival $pin]
+        dict set leaf_nets [get_full_name $net] [sta::sta_to_db_net $net]
+      }
+      set spread {}
+      dict for {leaf arrivals} $leaves {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend spread [expr {$leaf_mean - $mean}]
+        set buffers 0
+        if {$mean - $leaf_mean > $tolerance_ps} {
+          set buffers [expr {max(1, round(($mean - $leaf_mean - $step_ps / 2.0) / $step_ps))}]
+        }
+        if {$buffers > 0} {
+          lappend inserts [dict get $leaf_nets $leaf] $buffers
+          puts $handle [format "round %d: %s leaf %s, %d port registers at %+.1f: %d buffers" \
+            $round $clock $leaf [llength $arrivals] [expr {$leaf_mean - $mean}] $buffers]
+        } elseif {$leaf_mean - $mean > $tolerance_ps} {
+          puts $handle [format "round %d: %s leaf %s, %d port registers at %+.1f, late" \
+            $round $clock $leaf [llength $arrivals] [expr {$leaf_mean - $mean}]]
+        }
+      }
+      puts $handle [format "round %d: %s %d port registers on %d leaves, mean %.1f ps, leaves from %+.1f to %+.1f" \
+        $round $clock [llength $pins] [dict size $leaves] $mean \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+    }
+    if {[llength $inserts] == 0} {
+      break
+    }
+    foreach {net buffers} $inserts {
+      for {set k 0} {$k < $buffers} {incr k} {
+        insert_root_buffer $net $master port_balance_[incr count]
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts $handle "$count buffers"
+  close $handle
 }
