@@ -342,6 +342,26 @@ delay buffers go into whichever side is earlier, the lanes or the top group,
 until the lanes lie within 20 ps of each other and their middle within 10 ps
 of the top's registers.
 
+``lite_clk`` has a tree of its own from its port, and in run r7 it reached
+the lite registers about 370 ps before ``clk`` reached the top's at SS. The two
+are timed together, so every path from a lite register into the core, scan
+hops included, needed that much hold, which the tree stage's repair could not
+give (277 ps left in a first try of run r8). Before the lanes are balanced,
+the lite port's net gets delay buffers until the lite port registers' mean
+arrival lies within 10 ps of clk's.
+
+Then the top's own registers are set against the lanes' result. At the top a
+far register's buffer beside the leaf driver still left up to 115 um of wire,
+and ``u_regs.irq`` saw 220 ps of clock slew at TT in run r7. Each far
+register now gets repeaters every 50 um and a buffer beside it, fed from its
+leaf net or, where that chain ends more than 20 ps after the mean of the
+registers behind the same gate, from a net higher up the tree. Sign-off holds
+each clock's port registers within 5% of the period of their mean. The
+ungated test-controller registers, among them ``scan_frame``'s, stayed beside
+the root when the lanes' balance delayed the top group, 101 ps before the mean
+at SS in run r7. Every leaf whose port registers lie more than half that
+limit early gets delay buffers at its root.
+
 The lite clock multiplexer's test input is handled like a macro pin. The
 builder padded it with 24 delay buffers in run r4, which put the lite registers
 0.6 ns behind the others in shift. It is now joined after the tree, ahead of

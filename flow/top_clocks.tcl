@@ -136,6 +136,11 @@ proc lane_clock_net {lane} {
 }
 
 proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
+  # First the top's own tree: far registers and the lite clock, which the lanes' target,
+  # the top registers' mean, includes.
+  repeat_far_clock_sinks
+  balance_lite_clock $buffer_cell $step_ps [file rootname $file]_lite.txt
+
   set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
   set handle [open $file w]
@@ -183,8 +188,7 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
     error "lane clocks not balanced after 20 rounds"
   }
 
-  # Then the top's own registers, on the tree as the lanes leave it
-  repeat_far_clock_sinks
+  # Then the top's port registers, on the tree as the lanes leave it
   balance_port_registers $buffer_cell $step_ps [file rootname $file]_ports.txt
 }
 
@@ -304,23 +308,85 @@ proc port_register_pins {ports direction} {
   return [dict values $pins]
 }
 
+# Each clock with its tolerance (half of sign-off's limit, 5% of the period), and its
+# input and output ports
+proc port_groups {} {
+  return [list \
+    clk 25.0 [list [get_ports {m_axi_r* m_axi_arready desc_valid desc_data* join*_ready}] \
+              [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready desc_ready join*_valid join*_data* scan_frame mbist_done mbist_fail}]] \
+    lite_clk 50.0 [list [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}] \
+                   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]]]
+}
+
+proc group_register_pins {ports} {
+  lassign $ports inputs outputs
+  return [concat [port_register_pins $inputs input] [port_register_pins $outputs output]]
+}
+
+# Delay buffers ahead of a clock net's registers only: a net higher in the tree can drive
+# both registers and the buffers of other leaves, and a buffer at its root delayed 47
+# other port registers by 80 ps (first try of run r8).
+proc insert_register_buffer {net master name} {
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  lassign [net_driver_location $net] x y
+  place_buffer $master $name $x $y $net $output
+  return $output
+}
+
+# lite_clk comes from its own port and reached the lite registers about 370 ps before clk
+# reached the top's (run r7 and the first try of run r8, at SS). The two are timed
+# together, so every path from a lite register into the core, scan hops included, needed
+# that much hold, which the repair could not give (-277 ps left at the tree stage). The
+# port's net gets delay buffers until the lite port registers' mean lies within half a
+# step of clk's. The lite reset synchronizer sits behind the same buffers, and the shift
+# clock's input of the multiplexer is not touched.
+proc balance_lite_clock {buffer_cell step_ps file} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set port_net [[[ord::get_db_block] findBTerm lite_clk] getNet]
+  set handle [open $file w]
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set means {}
+    foreach {clock tolerance_ps ports} [port_groups] {
+      dict set means $clock [mean_arrival [group_register_pins $ports]]
+    }
+    set offset [expr {[dict get $means clk] - [dict get $means lite_clk]}]
+    puts $handle [format "round %d: clk port registers %.1f ps, lite_clk port registers %.1f ps" \
+      $round [dict get $means clk] [dict get $means lite_clk]]
+    if {$offset < $step_ps / 2.0} {
+      break
+    }
+    for {set k 0} {$k < max(1, round($offset / $step_ps))} {incr k} {
+      insert_root_buffer $port_net $master lite_balance_[incr count]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts $handle "$count buffers"
+  close $handle
+}
+
 proc balance_port_registers {buffer_cell step_ps file} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
   set handle [open $file w]
   puts $handle "port registers' clock arrival against their clock's mean (ps), per leaf net"
-  # clock, tolerance (half of sign-off's limit, 5% of the period), input and output ports
-  set groups [list \
-    clk 25.0 [list [get_ports {m_axi_r* m_axi_arready desc_valid desc_data* join*_ready}] \
-              [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready desc_ready join*_valid join*_data* scan_frame mbist_done mbist_fail}]] \
-    lite_clk 50.0 [list [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}] \
-                   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]]]
+  set groups [port_groups]
   for {set round 0} {$round < 4} {incr round} {
     sta::worst_slack_cmd max
     set inserts {}
     foreach {clock tolerance_ps ports} $groups {
-      lassign $ports inputs outputs
-      set pins [concat [port_register_pins $inputs input] [port_register_pins $outputs output]]
+      set pins [group_register_pins $ports]
       set mean [mean_arrival $pins]
       set leaves {}
       set leaf_nets {}
@@ -355,7 +421,7 @@ proc balance_port_registers {buffer_cell step_ps file} {
     }
     foreach {net buffers} $inserts {
       for {set k 0} {$k < $buffers} {incr k} {
-        insert_root_buffer $net $master port_balance_[incr count]
+        set net [insert_register_buffer $net $master port_balance_[incr count]]
       }
     }
     detailed_placement
