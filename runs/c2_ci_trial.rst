@@ -31,3 +31,9 @@ seconds while the lane of run r7 routed on eight other threads
 A fourth trial on a clean clone of commit 3bc85ba, after run r7's sign-off
 records, passed 8 of 8 in 15 minutes 47 seconds (``place_sju_lane`` 853 s,
 ``checks_sju`` 345 s).
+
+A fifth trial on a clean clone of commit ec35618, with the lanes' guarded
+refill check, the top's new beat count and constraints, passed 8 of 8 in 21
+minutes 29 seconds while the top of run r8 routed on eight threads
+(``place_sju_lane`` 1193 s,
+``checks_sju`` 584 s).

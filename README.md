@@ -156,7 +156,8 @@ The flow, stage by stage or to GDS:
     make handoff      # lane LEF and Liberty, top GDS, netlists, SPEF, SDC, IR maps
 
 A stage runs again when the content of its scripts, constraints or settings
-changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread count.
+changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread count; the top's tree, routing and
+ECO stages run on eight.
 
 Each stage writes `build/<level>/N_stage.odb` and its reports under
 `build/<level>/reports/`. `python3 model/sju_model.py NAME` checks a case in
