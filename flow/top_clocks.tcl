@@ -281,7 +281,7 @@ proc repeat_far_clock_sinks {} {
 # scan_frame was clocked 101 ps before the mean at SS (run r7), and the registers behind
 # one AXI read clock gate 50 ps before it. A leaf net whose port registers lie more than
 # half the limit (25 ps for clk, 50 for lite_clk) before their clock's mean gets delay
-# buffers at its root, a step each, to come within half a step of the mean, in up to four
+# buffers ahead of its registers, the ungated registers at their common root, in up to six
 # rounds. Each buffer also moves the mean, so leaves within the tolerance are left alone.
 # Late leaves are only reported.
 proc port_register_pins {ports direction} {
@@ -376,13 +376,43 @@ proc balance_lite_clock {buffer_cell step_ps file} {
   close $handle
 }
 
+# The root of the registers that the clk port clocks through buffers alone: the test
+# controller's synchronizers, phase counter and scan_frame. Delaying only scan_frame's leaf
+# put the two halves of the phase counter 150 ps apart, which missed hold in shift by up
+# to 144 ps at SS (run r8), where the flow does not time them. They move together.
+proc ungated_register_root {} {
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set common {}
+  foreach pin [register_clock_pins [tree_nets $port_net]] {
+    set ancestors [clock_ancestors [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+    if {$common eq ""} {
+      set common $ancestors
+    } else {
+      set common [lmap net $common {
+        if {$net ni $ancestors} {
+          continue
+        }
+        set net
+      }]
+    }
+  }
+  if {[llength $common] < 2} {
+    error "the ungated registers share no net below the clk port"
+  }
+  return [lindex $common 0]
+}
+
 proc balance_port_registers {buffer_cell step_ps file} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
   set handle [open $file w]
   puts $handle "port registers' clock arrival against their clock's mean (ps), per leaf net"
   set groups [port_groups]
-  for {set round 0} {$round < 4} {incr round} {
+  set ungated_root [ungated_register_root]
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set ungated_nets [tree_nets $port_net]
+  puts $handle "ungated registers' root: [$ungated_root getName]"
+  for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
     set inserts {}
     foreach {clock tolerance_ps ports} $groups {
@@ -391,9 +421,12 @@ proc balance_port_registers {buffer_cell step_ps file} {
       set leaves {}
       set leaf_nets {}
       foreach pin $pins {
-        set net [get_nets -of_objects $pin]
-        dict lappend leaves [get_full_name $net] [pin_arrival $pin]
-        dict set leaf_nets [get_full_name $net] [sta::sta_to_db_net $net]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net in $ungated_nets} {
+          set net $ungated_root
+        }
+        dict lappend leaves [$net getName] [pin_arrival $pin]
+        dict set leaf_nets [$net getName] $net
       }
       set spread {}
       dict for {leaf arrivals} $leaves {
@@ -401,7 +434,9 @@ proc balance_port_registers {buffer_cell step_ps file} {
         lappend spread [expr {$leaf_mean - $mean}]
         set buffers 0
         if {$mean - $leaf_mean > $tolerance_ps} {
-          set buffers [expr {max(1, round(($mean - $leaf_mean - $step_ps / 2.0) / $step_ps))}]
+          # A buffer at a loaded net gave up to 28 ps against the step's 20 (run r8), so
+          # each round closes about two thirds of the gap.
+          set buffers [expr {max(1, int(0.7 * ($mean - $leaf_mean - $step_ps / 2.0) / $step_ps))}]
         }
         if {$buffers > 0} {
           lappend inserts [dict get $leaf_nets $leaf] $buffers
@@ -421,7 +456,11 @@ proc balance_port_registers {buffer_cell step_ps file} {
     }
     foreach {net buffers} $inserts {
       for {set k 0} {$k < $buffers} {incr k} {
-        set net [insert_register_buffer $net $master port_balance_[incr count]]
+        if {$net eq $ungated_root} {
+          insert_root_buffer $net $master port_balance_[incr count]
+        } else {
+          set net [insert_register_buffer $net $master port_balance_[incr count]]
+        }
       }
     }
     detailed_placement
