@@ -360,7 +360,12 @@ each clock's port registers within 5% of the period of their mean. The
 ungated test-controller registers, among them ``scan_frame``'s, stayed beside
 the root when the lanes' balance delayed the top group, 101 ps before the mean
 at SS in run r7. Every leaf whose port registers lie more than half that
-limit early gets delay buffers at its root.
+limit early gets delay buffers ahead of its registers, about two thirds of
+the gap in each round. The registers that the clk port clocks through
+buffers alone (the test controller's synchronizers, phase counter and
+``scan_frame``) move together at their common root: in run r8 only
+``scan_frame``'s leaf was delayed, and the phase counter's two halves then
+missed hold in shift by up to 144 ps, on paths that the flow does not time.
 
 The lite clock multiplexer's test input is handled like a macro pin. The
 builder padded it with 24 delay buffers in run r4, which put the lite registers

@@ -150,3 +150,13 @@ record beside this file.
      - 0
      - 3 router markers
      - 2,757.7
+   * - r8
+     - ec35618
+     - sju
+     - ECO, GDS
+     - -29.0 (sign-off, before ECO); -9.7 (flow, after ECO)
+     - -42.2 (before ECO)
+     - +0.9 func, -143.6 shift (before ECO)
+     - 0
+     - 0 (1 router marker before ECO, 0 after)
+     - 2,768.1

@@ -8,20 +8,21 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r7](runs/img/sju_routed_r7.png)
+![Routed top level, run r8](runs/img/sju_routed_r8.png)
 
-The picture shows the routed top of run r7: the four hardened
+The picture shows the routed top of run r8 after its ECO stage: the four hardened
 lanes (tan) along the south edge, the return-buffer and descriptor memories
 (blue) in the central column, and the top's own cells (grey) around them.
 
-**Status: not signed off.** The lane passes sign-off (SIGNOFF PASS in both
-IR cases, run r7, commits `21d0e27` and later). The top is routed with its GDS and has
-had one whole sign-off run in the func case, which leaves the items of
-`signoff/pending` open; its shift case has not run. The RTL is frozen (run
-r4); run r7 rebuilt both levels from synthesis with the register arrays
-mapped before Yosys's memory passes (commits `561f2ff` to `e1cd9b1`, record
-in `runs/r7_rebuild.rst`). Figures are from run r7 unless a row names another
-run.
+**Status: not signed off.** The lane passes sign-off: SIGNOFF PASS in both
+IR cases on its layout of run r7, run again on the RTL of commit f1158be
+(whose lane netlist is run r7's but for source-line attributes). The top of
+run r8 was built with make from synthesis on the lane's final views (commits
+a0fc64e to ec35618, record in `runs/r8_top_rebuild.rst`). Its routed
+database, before the ECO stage, had a whole sign-off run in each IR case,
+which leaves the items of `signoff/pending` open. The ECO stage then rerouted the top clean (0 markers; the flow's extracted view setup -9.7 ps, hold +2.2 ps at SS); its own sign-off runs are recorded in `runs/r8_top_rebuild.rst` when made. Top figures are
+from run r8 before its ECO stage unless a row names another run; lane
+figures are from run r7.
 
 ## Targets
 
@@ -30,32 +31,35 @@ run.
 | Lane setup, SS (func, shift, bist) | WNS >= 0 | +7.5, +240.8, +7.5 ps (sign-off, extracted; TNS 0) | r7 |
 | Lane setup, TT and FF (func) | WNS >= 0 | +137.4 and +182.3 ps | r7 |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +24.9, +12.9, +3.7 ps | r7 |
-| Top setup, SS (func) | WNS >= 0 | -21.1 ps (5 endpoints, 48.3 ps in all), miss; ECO stage not run | r7 |
-| Top hold (func, shift) | WNS >= 0 | func -16.7 ps at FF (3 endpoints), output hold -10.8 ps at FF; shift -517.6 ps at SS at lane 3's scan inputs (339 endpoints), miss | r7 |
+| Top setup, SS (func) | WNS >= 0 | -29.0 ps (m_axi_arready to a clock gate's enable, 4 endpoints), miss | r8 before ECO |
+| Top hold (func, shift) | WNS >= 0 | func +21.4, +10.2, +0.9 ps at SS, TT, FF; shift -143.6 ps at SS inside the test controller (6 endpoints), miss | r8 before ECO |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r7 (bench of both runs) |
 | Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,699 placed | r7 |
-| Top's own cells | about 16,000 (lock: 32,000) | 20,304 placed | r7 |
-| SLVT share | at most 35% of cells | lane 15.5%, top 11.1% | r7 |
-| Hold buffers | under 8% of cell area | lane 4.49%, top 7.93% | r7 |
+| Top's own cells | about 16,000 (lock: 32,000) | 20,414 placed | r8 before ECO |
+| SLVT share | at most 35% of cells | lane 15.5%, top 11.1% (2,256 of 20,414) | r7, r8 before ECO |
+| Hold buffers | under 8% of cell area | lane 4.49%, top 8.10% (224.3 of 2,768.1 um2, 3,077 cells), miss | r7, r8 before ECO |
 | Lane utilization | 54% | 53.8% routed (sign-off) | r7 |
 | Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1) | r7 |
 | Top channels | at most 12 um | 11.88 um widest | r7 |
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
 | Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.26% (VSS) at 120.2 mW, sum 1.64% | r7 (top: `--only power,ir`) |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW; top not run | r7 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.22% (VDD) at 120.3 mW, sum 1.61% | r7 lane, r8 top before ECO |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.74% (VDD) at 55.4 mW, sum 0.96% | r7 lane, r8 top before ECO |
 | Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
-| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (154,676 stock markers), LVS clean; 3 router markers (2 M2 spacing at a return buffer's pins, 1 M6 short at lane 1's edge) | r7 |
-| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; met at the top | r7 |
+| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (155,839 stock markers), LVS clean; 1 router marker (M6 short at lane 1's west edge) | r8 before ECO |
+| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top met (29 of 30, 19 of 20) | r7 lane, r8 top |
 | Coverage | 90% lines and branches | lane 99.3% and 98.7%; met at the top, in CI | r7 |
 
-Our own checks on run r7's final netlists: the scan shift through all 128
-chains and the BIST of all 13 macros pass. The four-state reset simulation
-and flat timing across the levels were not run on run r7: run together with
-the sign-off runs they ran the machine out of memory. The targets script
-passes 13 of 15 on run r7; it was run before the top's IR figure, and the shift case's sum waits for the top's shift run.
+Our own checks on run r8's top before its ECO stage, with run r7's lane: the
+scan shift through all 128 chains, the BIST of all 13 macros
+and the four-state reset simulation pass. Flat timing of both netlists with
+their parasitics fails in func at SS (setup -34.5 ps on the clock gate's
+enable path that sign-off names, hold -4.4 ps from lane 0's refill request
+registers into the top's) and at FF (hold -3.0 ps), and in shift with the
+test controller's misses; TT passes in func and bist. The targets script
+passes 14 of 15: the top's hold buffers take 8.10% of its cell area.
 
 ## Work items
 
@@ -67,45 +71,55 @@ passes 13 of 15 on run r7; it was run before the top's IR figure, and the shift 
 | Constraints for func, shift and bist at both levels | closed |
 | Flow through placement at both levels, CI | closed |
 | Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
-| Clock trees with macro and lane balancing | closed at both levels |
+| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers and port registers are balanced too (r8), with the test controller's registers moved together since 806043b, not yet built |
 | Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r7) |
-| Top detailed routing, GDS, sign-off | routed with GDS (r7, ECO stage not run); one whole run in the func case, open items in `signoff/pending`; shift case not run |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan and BIST pass on r7, reset and flat timing not run on r7 |
-| Hand-off views (`make handoff`) | written; not yet built from run r7 |
+| Top detailed routing, GDS, sign-off | run r8 routed with make through its ECO stage to GDS; whole runs in both IR cases before the ECO (open items in `signoff/pending`) |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; BIST and reset pass on r8, flat timing and targets fail as listed |
+| Hand-off views (`make handoff`) | written; not yet built from run r8 |
 
 ## Open items and known weaknesses
 
-- The top of run r7 went from detailed routing to its final stage without
-  the ECO stage, which reroutes every signal net (about 45 minutes at the
-  top) because the detailed router's incremental mode broke some 900
-  untouched nets of the lane and crashed. Its extracted view then read
-  setup -15.0 ps, hold -16.7 ps and 92 slew misses, and sign-off found the
-  slack, slew and router misses in `signoff/pending`. The ECO stage's guide
-  check was seen to fail on a copy of the routed lane with one net's guides
-  removed; its check of markers and unwired nets has not yet been seen to
-  fail.
-- The top's tree and routing in run r7 read lane views written from the
-  routed lane before its ECO (mean register latency 314.4 ps at SS, against
-  311.4 ps in the final views), so `make final-top` builds the top's tree
-  again from the final views.
+- The top of run r8 (before its ECO stage) misses setup by 29.0 ps at SS
+  on the path from `m_axi_arready` to the enable of the clock gate that it
+  drives, whose clock pin sits near the root of its branch; in shift it
+  misses setup at 253 functional inputs and hold inside the test
+  controller, and `scan_frame` lies 62 ps after its clock's mean, all from
+  the tree stage's port balance, which delayed half of the test
+  controller's registers by about 215 ps. The tree stage is fixed (commit
+  806043b, tried at the tree stage only); the top must be built again from
+  its tree for it to count. Its one router marker is an M6 short of a
+  repeater's wire at lane 1's west edge, in the 4.3 um channel between
+  lanes 0 and 1.
+- The top's ECO stage reroutes every signal net and fails on any marker.
+  In run r8 it took 113 minutes, most of it in the detailed router's last
+  passes on a few markers, and ended with none.
 - Lane routing in run r7 took 75 minutes, three times run r5's: global
   routing added 909 hold buffers, and about 800 of the lane's 3,062 hold
   buffers stand in three 10 um squares beside the first prefetch memory and
   the south edge.
-- The top's gate-level runs fail on the assertion in
-  `rtl/lane/sju_refill_input.sv`, which fires at the first edges from a
-  random start because its guard is an unreset register. It needs a reset
-  guard, an RTL change after the freeze for which the failing check is the
-  reason.
-- The top's crossing entries for the reset inputs match no crossing, and the
-  reset check takes `u_counters.beat_in` for a synchronizer. The chain hops
-  from clk registers into the lite registers' scan inputs have no bound in
-  func and bist, and the lite register `u_regs.irq` sees 220 ps of clock
-  slew at TT.
-- The flow repairs hold in the functional constraints, where the scan inputs
-  are cut, so at the top the shift mode misses hold by 517.6 ps from the
-  scan input ports to lane 3's scan inputs. Hold repair in the shift
-  constraints too is the next step for the tree and route stages.
+- The lanes' refill-input check moved from `sju_refill_input` to the end of
+  `sju_lane`, outside synthesis, so that it runs only after four cycles of
+  reset and while the scan enable is low. In run r7 it fired in every
+  top-level gate run from a random start or all ones, where the lane's reset
+  and refill bus still come from the top's unreset registers, and in the
+  shift test, where the top's registers shift patterns. The synthesised lane
+  netlist is unchanged but for its source-line attributes, so the lane's
+  layout of run r7 stands.
+- The top's beat counter took the join valid outputs, which the raw `rst_n`
+  gates, so sign-off's crossing check read its input registers as a reset
+  synchronizer's first stage. It now counts from the lanes' own valid; the
+  two differ only between the reset pin falling and the synchronized reset
+  clearing the counters.
+- In shift, `scan_in` now counts from `shift_top`, at the start of the frame
+  that `scan_frame` marks, and lane 3 takes it 4 ns later. Counted from
+  `shift_lane3`, whose registers the top cannot see inside the lane, its
+  input delay started at the clock's ideal edge, and the lane's own latency
+  read as a 517.6 ps hold miss in run r7 that the tester would never make.
+- The top's tree stage balances `lite_clk` to `clk`, repeats the wires to
+  far registers and balances port registers leaf by leaf (run r8). In run r7
+  the lite registers were clocked about 370 ps before the top's others, and
+  the paths from them into the core took much of the top's 7.93% of hold
+  buffers.
 - The `rtl` check found 358 RTL registers without a partner in the netlist
   in runs r4 and r5, because Yosys's memory passes widened nine register
   arrays and moved address registers into read ports. Synthesis now maps the
