@@ -153,10 +153,10 @@ record beside this file.
    * - r8
      - ec35618
      - sju
-     - ECO, GDS
-     - -29.0 (sign-off, before ECO); -9.7 (flow, after ECO)
-     - -42.2 (before ECO)
-     - +0.9 func, -143.6 shift (before ECO)
+     - ECO, GDS, whole sign-off runs in both IR cases before and after the ECO
+     - -45.0 func, -106.7 shift (sign-off, after ECO)
+     - -63.9 func
+     - +4.3 func (FF), -144.3 shift
      - 0
-     - 0 (1 router marker before ECO, 0 after)
-     - 2,768.1
+     - 0 (1 router marker before the ECO)
+     - 2,775.1

@@ -144,4 +144,56 @@ the ECO, against 7.93% in run r7, although the tree stage's repair placed
 Sign-off of the top after its ECO stage
 ---------------------------------------
 
-Not yet run at this commit: the whole runs of the top after its ECO stage, in both IR cases.
+The final database that make built from the ECO stage had a whole run in
+each IR case with ``--record``, started at commit 806043b (whose sign-off
+inputs equal b85b1e1's) with the pending rows of the routed top before its
+ECO, which b85b1e1 committed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sju (not signed off): 26 passed; failed: routing, record; open: slack, clocks, electrical;
+     not applicable: frozen, antenna, faults
+   SIGNOFF FAIL sju-shift (not signed off): 26 passed; failed: routing, record; open: slack, clocks, electrical;
+     not applicable: frozen, antenna, faults
+
+``routing`` and ``record`` failed only on pending rows with nothing left to
+fail under them (the router is clean, and the runs wrote their figures to
+``runs/signoff.csv``); those rows are removed, so the open items of
+``signoff/pending`` are all that is left. Figures:
+
+.. code-block:: text
+
+   setup func  SS -45.0  TT +73.2  FF +139.1 ps     hold func  SS +29.2  TT +14.3  FF +4.3 ps
+   setup shift SS -106.7 TT +25.6  FF +100.0 ps     hold shift SS -144.3 TT -109.8 FF -89.6 ps
+   port skew 62.2 ps at SS in func (scan_frame late; shift 83.6 ps)   clock slew 44.3 ps at TT
+   slew 15 pins over at SS, worst wire8985/A 0.526 ns                 router markers 0
+   DRC 0 on 155 of 774 windows (156,092 stock markers), LVS clean, equiv and rtl proved,
+     gatesim 24 of 24, crossings, constrained, exceptions, sdc, levels clean, mutants 29 of 30 and 19 of 20
+   IR union 1.22% (8.57 mV, VDD) at 120.3 mW; shift 0.74% (5.15 mV, VDD) at 55.4 mW
+   20,485 placed cells, 2,775.1 um2, utilization 76.0%; 115,606 cells at both levels with run r7's lanes
+
+Against the routed top before its ECO, the ECO mended the router marker and
+31 of the 46 slew pins, and made the worst slew (0.414 to 0.526 ns at the
+same pin) and the func setup at SS (-29.0 to -45.0 ps) worse. The ECO's own
+extraction read setup -9.7 ps and hold +2.2 ps after the reroute. Both
+misses sit on the same long path from ``m_axi_arready`` at the south-east
+pins to the clock gate ``_14834_``.
+
+The project's own checks on the final netlists of both levels:
+
+.. code-block:: text
+
+   PASS netsim-scan (271 s), netsim-bist (282 s), netsim-reset (112 s)
+   FAIL flat-timing (1,211 s), setup and hold WNS in ps:
+     func  SS  -50.3 / +8.6   (m_axi_arready to _14834_/ENA)
+     func  FF +129.8 / -1.5   (lane 1's rq_data[11] into the top's rq_data_q[31])
+     func  TT  +64.7 / +10.4  PASS
+     shift SS -106.7 / -144.3, TT +25.6 / -109.8, FF +100.0 / -89.6
+     bist  as func
+   targets: 14 passed, 1 failed
+     hold_buffers_sju  8.18% (226.94 of 2775.06 um2, 3113 cells)  FAIL
+     slvt_share_sju 11.0% (2260 of 20485); ir_drop_sum_union 1.605%; ir_drop_sum_shift 0.963%
+
+Not run on run r8: the hand-off target, and the negative runs of the own
+checks, which were seen to fail on their bad inputs in earlier runs and did
+not change.

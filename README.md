@@ -17,12 +17,15 @@ lanes (tan) along the south edge, the return-buffer and descriptor memories
 **Status: not signed off.** The lane passes sign-off: SIGNOFF PASS in both
 IR cases on its layout of run r7, run again on the RTL of commit f1158be
 (whose lane netlist is run r7's but for source-line attributes). The top of
-run r8 was built with make from synthesis on the lane's final views (commits
-a0fc64e to ec35618, record in `runs/r8_top_rebuild.rst`). Its routed
-database, before the ECO stage, had a whole sign-off run in each IR case,
-which leaves the items of `signoff/pending` open. The ECO stage then rerouted the top clean (0 markers; the flow's extracted view setup -9.7 ps, hold +2.2 ps at SS); its own sign-off runs are recorded in `runs/r8_top_rebuild.rst` when made. Top figures are
-from run r8 before its ECO stage unless a row names another run; lane
-figures are from run r7.
+run r8 was built with make from synthesis through its ECO stage to GDS on
+the lane's final views (commits a0fc64e to ec35618, record in
+`runs/r8_top_rebuild.rst`), and had a whole sign-off run in each IR case,
+recorded in `runs/signoff.csv`. Its open items are in `signoff/pending`:
+setup at SS on one clock gate's enable path, the shift-mode timing inside the
+test controller and on the functional inputs, `scan_frame`'s clock, and 15
+slew pins. A fix of the tree stage for the shift-mode items has landed
+(806043b) and is not yet built. Top figures are from run r8 after its ECO
+stage, lane figures from run r7.
 
 ## Targets
 
@@ -31,35 +34,37 @@ figures are from run r7.
 | Lane setup, SS (func, shift, bist) | WNS >= 0 | +7.5, +240.8, +7.5 ps (sign-off, extracted; TNS 0) | r7 |
 | Lane setup, TT and FF (func) | WNS >= 0 | +137.4 and +182.3 ps | r7 |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +24.9, +12.9, +3.7 ps | r7 |
-| Top setup, SS (func) | WNS >= 0 | -29.0 ps (m_axi_arready to a clock gate's enable, 4 endpoints), miss | r8 before ECO |
-| Top hold (func, shift) | WNS >= 0 | func +21.4, +10.2, +0.9 ps at SS, TT, FF; shift -143.6 ps at SS inside the test controller (6 endpoints), miss | r8 before ECO |
+| Top setup, SS (func) | WNS >= 0 | -45.0 ps (m_axi_arready to a clock gate's enable, 7 endpoints, TNS -63.9 ps); flat timing -50.3 ps; miss | r8 |
+| Top hold (func, shift) | WNS >= 0 | func +29.2, +14.3, +4.3 ps at SS, TT, FF (flat timing -1.5 ps at FF); shift -144.3 ps at SS inside the test controller (6 endpoints); miss | r8 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
 | Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r7 (bench of both runs) |
 | Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,699 placed | r7 |
-| Top's own cells | about 16,000 (lock: 32,000) | 20,414 placed | r8 before ECO |
-| SLVT share | at most 35% of cells | lane 15.5%, top 11.1% (2,256 of 20,414) | r7, r8 before ECO |
-| Hold buffers | under 8% of cell area | lane 4.49%, top 8.10% (224.3 of 2,768.1 um2, 3,077 cells), miss | r7, r8 before ECO |
+| Top's own cells | about 16,000 (lock: 32,000) | 20,485 placed | r8 |
+| SLVT share | at most 35% of cells | lane 15.5%, top 11.0% (2,260 of 20,485) | r7, r8 |
+| Hold buffers | under 8% of cell area | lane 4.49%, top 8.18% (226.9 of 2,775.1 um2, 3,113 cells), miss | r7, r8 |
 | Lane utilization | 54% | 53.8% routed (sign-off) | r7 |
 | Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1) | r7 |
 | Top channels | at most 12 um | 11.88 um widest | r7 |
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
-| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.22% (VDD) at 120.3 mW, sum 1.61% | r7 lane, r8 top before ECO |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.74% (VDD) at 55.4 mW, sum 0.96% | r7 lane, r8 top before ECO |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 lane, r8 top |
+| Top clock-pin slew at TT | at most 60 ps | 44.3 ps | r8 |
+| Top port registers | within 50 ps of their clock's mean | 62.2 ps (scan_frame late; 83.6 ps in shift), miss | r8 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.22% (VDD) at 120.3 mW, sum 1.61% | r7 lane, r8 top |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.74% (VDD) at 55.4 mW, sum 0.96% | r7 lane, r8 top |
 | Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
-| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (155,839 stock markers), LVS clean; 1 router marker (M6 short at lane 1's west edge) | r8 before ECO |
+| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (156,092 stock markers), LVS clean, router clean | r8 |
 | Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top met (29 of 30, 19 of 20) | r7 lane, r8 top |
 | Coverage | 90% lines and branches | lane 99.3% and 98.7%; met at the top, in CI | r7 |
 
-Our own checks on run r8's top before its ECO stage, with run r7's lane: the
-scan shift through all 128 chains, the BIST of all 13 macros
-and the four-state reset simulation pass. Flat timing of both netlists with
-their parasitics fails in func at SS (setup -34.5 ps on the clock gate's
-enable path that sign-off names, hold -4.4 ps from lane 0's refill request
-registers into the top's) and at FF (hold -3.0 ps), and in shift with the
-test controller's misses; TT passes in func and bist. The targets script
-passes 14 of 15: the top's hold buffers take 8.10% of its cell area.
+Our own checks on the final netlists of run r8's top and run r7's lane: the
+scan shift through all 128 chains, the BIST of all 13 macros and the
+four-state reset simulation pass. Flat timing of both netlists with their
+parasitics fails in func at SS (setup -50.3 ps on the clock gate's enable
+path that sign-off names) and at FF (hold -1.5 ps from lane 1's refill
+request registers into the top's), and in shift with the test controller's
+misses; TT passes in func and bist. The targets script passes 14 of 15: the
+top's hold buffers take 8.18% of its cell area.
 
 ## Work items
 
@@ -73,26 +78,43 @@ passes 14 of 15: the top's hold buffers take 8.10% of its cell area.
 | Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
 | Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers and port registers are balanced too (r8), with the test controller's registers moved together since 806043b, not yet built |
 | Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r7) |
-| Top detailed routing, GDS, sign-off | run r8 routed with make through its ECO stage to GDS; whole runs in both IR cases before the ECO (open items in `signoff/pending`) |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; BIST and reset pass on r8, flat timing and targets fail as listed |
+| Top detailed routing, GDS, sign-off | run r8 built with make through its ECO stage to GDS; whole runs in both IR cases, recorded; open items in `signoff/pending` |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan, BIST and reset pass on r8, flat timing and targets fail as listed |
 | Hand-off views (`make handoff`) | written; not yet built from run r8 |
 
 ## Open items and known weaknesses
 
-- The top of run r8 (before its ECO stage) misses setup by 29.0 ps at SS
-  on the path from `m_axi_arready` to the enable of the clock gate that it
-  drives, whose clock pin sits near the root of its branch; in shift it
-  misses setup at 253 functional inputs and hold inside the test
-  controller, and `scan_frame` lies 62 ps after its clock's mean, all from
-  the tree stage's port balance, which delayed half of the test
-  controller's registers by about 215 ps. The tree stage is fixed (commit
-  806043b, tried at the tree stage only); the top must be built again from
-  its tree for it to count. Its one router marker is an M6 short of a
-  repeater's wire at lane 1's west edge, in the 4.3 um channel between
-  lanes 0 and 1.
+- The top of run r8 misses setup by 45.0 ps at SS on the path from
+  `m_axi_arready` to the enable of the clock gate that it drives, whose
+  clock pin sits near the root of its branch (29.0 ps before the ECO stage,
+  whose reroute made it worse). In shift it misses setup at 269 functional
+  inputs and hold inside the test controller, and `scan_frame` lies 62 ps
+  after its clock's mean, all from the tree stage's port balance, which
+  delayed half of the test controller's registers by about 215 ps. The tree
+  stage is fixed (commit 806043b, tried at the tree stage only); the top
+  must be built again from its tree for it to count. 15 pins exceed the slew
+  limit at the inputs of repair buffers on long wires, worst 0.526 ns
+  against 0.32.
 - The top's ECO stage reroutes every signal net and fails on any marker.
   In run r8 it took 113 minutes, most of it in the detailed router's last
-  passes on a few markers, and ended with none.
+  passes on a few markers, and ended with none. Its guide check was seen to
+  fail on a copy of the routed lane with one net's guides removed; its
+  check of markers and unwired nets has not yet been seen to fail.
+- The top's hold buffers take 8.18% of its cell area in run r8 (7.93% in
+  run r7), over the 8% target. Flat timing reads hold 4 to 6 ps worse on
+  the lanes' refill request outputs than sign-off, which times the top on
+  the lanes' views.
+- The tree stage balances clocks on placement estimates. In run r8 it
+  brought the lite port registers to 685 ps against clk's 674 ps at SS;
+  sign-off, on the routed top, reads 612 ps against 749 ps. The lanes'
+  balance overshoots, because a delay buffer at a lane's clock root gives
+  about 28 ps against the 20 ps step, and the top's registers end about
+  170 ps later than the tree built them.
+- The false paths through the lanes' scan pins outside shift are paths
+  inside one clock. Their proof is sign-off's equivalence of each level with
+  its RTL with the scan enables held low, where the scan pins drive nothing,
+  together with the RTL's clearing of the internal scan enable whenever
+  `test_mode` is low; no bench assertion checks them.
 - Lane routing in run r7 took 75 minutes, three times run r5's: global
   routing added 909 hold buffers, and about 800 of the lane's 3,062 hold
   buffers stand in three 10 um squares beside the first prefetch memory and
