@@ -493,6 +493,15 @@ of the lane and moved address registers into read ports, so that 618
 flip-flops carried a name that is not in the RTL and sign-off's comparison
 with the RTL could not pair 358 registers. The RTL did not change for this.
 
+Two RTL changes came after the freeze, each for a failing check of run r7.
+The lanes' refill-input check fired in every gate-level run of the top
+(sign-off's gatesim, 0 of 24), so it moved to the end of ``sju_lane``,
+outside synthesis, and runs only after four cycles of reset and while the
+scan enable is low; the lane's netlist is unchanged but for its attribute
+lines. The top's beat counter took the join valid outputs, which the raw
+reset gates, and sign-off's crossing check read its input registers as a
+reset synchronizer's first stage; it now counts from the lanes' own valid.
+
 Power
 -----
 

@@ -80,7 +80,7 @@ top's hold buffers take 8.18% of its cell area.
 | Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r7) |
 | Top detailed routing, GDS, sign-off | run r8 built with make through its ECO stage to GDS; whole runs in both IR cases, recorded; open items in `signoff/pending` |
 | Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan, BIST and reset pass on r8, flat timing and targets fail as listed |
-| Hand-off views (`make handoff`) | written; not yet built from run r8 |
+| Hand-off views (`make handoff`) | written; not built from run r8, because `make handoff` depends on `final-top`, which since 806043b rebuilds the top from its tree |
 
 ## Open items and known weaknesses
 
