@@ -37,3 +37,7 @@ refill check, the top's new beat count and constraints, passed 8 of 8 in 21
 minutes 29 seconds while the top of run r8 routed on eight threads
 (``place_sju_lane`` 1193 s,
 ``checks_sju`` 584 s).
+
+A sixth trial on a clean clone of commit f46abf4, with run r8's records,
+passed 8 of 8 in 13 minutes 22 seconds while the machine was otherwise idle
+(``place_sju_lane`` 724 s, ``checks_sju`` 347 s).
