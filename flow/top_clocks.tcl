@@ -188,8 +188,14 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
     error "lane clocks not balanced after 20 rounds"
   }
 
+  # The lanes' balance moves the top's group clock, and with it clk's registers, about
+  # 170 ps later (run r8), which left the lite registers that much early: they are
+  # balanced again on the tree as the lanes leave it.
+  balance_lite_clock $buffer_cell $step_ps [file rootname $file]_lite_after.txt lite_rebalance
+
   # Then the top's port registers, on the tree as the lanes leave it
   balance_port_registers $buffer_cell $step_ps [file rootname $file]_ports.txt
+  lift_input_registers 40 60 [file rootname $file]_lift.txt
 }
 
 # The top's lite registers are few and spread over the die, so a far sink's buffer beside
@@ -349,7 +355,7 @@ proc insert_register_buffer {net master name} {
 # port's net gets delay buffers until the lite port registers' mean lies within half a
 # step of clk's. The lite reset synchronizer sits behind the same buffers, and the shift
 # clock's input of the multiplexer is not touched.
-proc balance_lite_clock {buffer_cell step_ps file} {
+proc balance_lite_clock {buffer_cell step_ps file {prefix lite_balance}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set port_net [[[ord::get_db_block] findBTerm lite_clk] getNet]
   set handle [open $file w]
@@ -366,8 +372,10 @@ proc balance_lite_clock {buffer_cell step_ps file} {
     if {$offset < $step_ps / 2.0} {
       break
     }
-    for {set k 0} {$k < max(1, round($offset / $step_ps))} {incr k} {
-      insert_root_buffer $port_net $master lite_balance_[incr count]
+    # A buffer on the loaded port net gave about 26 ps against the step's 20 (first try
+    # of run r10), so each round closes about two thirds of the gap.
+    for {set k 0} {$k < max(1, int(0.7 * $offset / $step_ps))} {incr k} {
+      insert_root_buffer $port_net $master ${prefix}_[incr count]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -467,5 +475,105 @@ proc balance_port_registers {buffer_cell step_ps file} {
     estimate_parasitics -placement
   }
   puts $handle "$count buffers"
+  close $handle
+}
+
+# Input port registers: the input budgets' -min of 0 counts from the registers' mean
+# clock arrival, and at FF with 5% OCV the mean register's early arrival against a port
+# register's late one asks about 60 ps of delay between each input and its register,
+# which the hold repair gave as buffers: 2,519 of run r8's 3,113 hold buffers trace back
+# through buffers alone to an input port. Registers that only capture inputs, with setup
+# slack to spare, move to a buffer one level up the tree, beside the leaf's parent
+# buffer, so that they are clocked about one buffer's delay before the mean. A group that
+# would land more than LIMIT_PS before the mean stays where it was.
+proc lift_input_registers {limit_ps min_slack_ps file} {
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  set count 0
+  set all_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"]
+  foreach {clock tolerance_ps ports} [port_groups] {
+    lassign $ports inputs outputs
+    sta::worst_slack_cmd max
+    set outs {}
+    foreach pin [port_register_pins $outputs output] {
+      dict set outs [get_full_name $pin] 1
+    }
+    set leaves {}
+    foreach pin [port_register_pins $inputs input] {
+      if {[dict exists $outs [get_full_name $pin]]} {
+        continue
+      }
+      set d [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
+      set path [lindex [find_timing_paths -to $d -path_delay max] 0]
+      if {$path eq "" || [get_property $path slack] < 1e-12 * $min_slack_ps} {
+        continue
+      }
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set lifted {}
+    dict for {leaf pins} $leaves {
+      set net [$block findNet $leaf]
+      set ancestors [clock_ancestors $net]
+      if {[llength $ancestors] < 3} {
+        continue
+      }
+      set parent ""
+      foreach iterm [[lindex $ancestors 1] getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+      }
+      set leaf_driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+      }
+      lassign [$parent getLocation] x y
+      set output [odb::dbNet_create $block lift_[incr count]_net]
+      $output setSigType CLOCK
+      place_buffer [$leaf_driver getMaster] lift_$count $x $y [lindex $ancestors 2] $output
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lappend lifted [list $count $net $pins]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_arrival $all_pins]
+    set kept 0
+    set moved 0
+    foreach group $lifted {
+      lassign $group k net pins
+      set arrivals [lmap pin $pins {pin_arrival $pin}]
+      set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+      if {$earliest < -$limit_ps} {
+        set buffer [$block findInst lift_$k]
+        set output [[$buffer findITerm Y] getNet]
+        foreach pin $pins {
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts $handle [format "%s: %d registers of %s stay, lifted they lay %+.1f ps from the mean" \
+          $clock [llength $pins] [$net getName] $earliest]
+        incr kept
+      } else {
+        incr moved [llength $pins]
+      }
+    }
+    puts $handle [format "%s: %d input registers lifted from %d leaves, %d leaves kept" $clock $moved [expr {[llength $lifted] - $kept}] $kept]
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_arrival $all_pins]
+  foreach {clock tolerance_ps ports} [port_groups] {
+    set offsets [lmap pin [group_register_pins $ports] {expr {[pin_arrival $pin] - $mean}}]
+    puts $handle [format "%s port registers against all registers' mean (%.1f ps): from %+.1f to %+.1f" \
+      $clock $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
   close $handle
 }
