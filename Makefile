@@ -213,6 +213,9 @@ CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_P
 STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_sju_7_cts := flow/top_clocks.tcl
+STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl
+# The top's ECO stage runs flow/eco.tcl through a wrapper of its own
+ECO_SCRIPT_sju := flow/eco_top.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
 STAGE_SCRIPTS_8_eco    := flow/eco.tcl flow/load_corners.tcl
@@ -253,7 +256,7 @@ $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 
 $(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
 	$$(call run,$(1)/logs/8_eco.log, \
-	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) flow/eco.tcl)
+	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) $$(or $$(ECO_SCRIPT_$(2)),flow/eco.tcl))
 
 $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_eco.odb $(1)/stamps/9_final
 	$$(call run,$(1)/logs/9_final.log, \
