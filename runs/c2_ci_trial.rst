@@ -41,3 +41,7 @@ minutes 29 seconds while the top of run r8 routed on eight threads
 A sixth trial on a clean clone of commit f46abf4, with run r8's records,
 passed 8 of 8 in 13 minutes 22 seconds while the machine was otherwise idle
 (``place_sju_lane`` 724 s, ``checks_sju`` 347 s).
+
+A seventh trial on a clean clone of commit 9699425, with the top's new tree
+stage, passed 8 of 8 in 17 minutes 53 seconds while the top of run r9 ran its
+ECO stage on eight threads (``place_sju_lane`` 997 s, ``checks_sju`` 526 s).

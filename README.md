@@ -23,9 +23,18 @@ the lane's final views (commits a0fc64e to ec35618, record in
 recorded in `runs/signoff.csv`. Its open items are in `signoff/pending`:
 setup at SS on one clock gate's enable path, the shift-mode timing inside the
 test controller and on the functional inputs, `scan_frame`'s clock, and 15
-slew pins. A fix of the tree stage for the shift-mode items has landed
-(806043b) and is not yet built. Top figures are from run r8 after its ECO
-stage, lane figures from run r7.
+slew pins. Top figures are from run r8 after its ECO stage, lane figures
+from run r7.
+
+Run r9 (`runs/r9_top_input_registers.rst`) builds the top again from its
+tree stage at commit 9699425: lite_clk is balanced to clk again after the
+lanes, and registers that only capture inputs are clocked one buffer level
+early, which at global route took the top's hold buffers from 8.30% to
+7.23% of its cell area. Its first ECO try stopped on 2 Metal2 spacing
+markers at two memories' edges; the top's ECO stage now obstructs Metal2
+along the memories' edges (63ba5a6). Until r9's sign-off is recorded, the
+committed flow does not reproduce run r8's top: `make final-top` rebuilds
+the top from its tree stage.
 
 ## Targets
 
