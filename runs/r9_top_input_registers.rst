@@ -6,9 +6,6 @@ commit 9699425, on run r8's synthesis, floorplan, placement and chains and
 on the lane of run r7 with its final views (mean register latency 311.4 ps
 at SS). Its tree, routing and ECO stages ran on eight threads.
 
-.. image:: img/sju_routed_r9.png
-   :alt: Routed top of run r9
-
 Why the tree stage changed
 --------------------------
 
