@@ -213,8 +213,11 @@ CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER MACRO_CLOCK_LEAD_P
 STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_sju_7_cts := flow/top_clocks.tcl
-STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl
-# The top's ECO stage runs flow/eco.tcl through a wrapper of its own
+STAGE_SCRIPTS_sju_8_route := flow/route_top.tcl flow/memory_edges.tcl
+STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl flow/memory_edges.tcl
+# The top's route and ECO stages run flow/detail_route.tcl and flow/eco.tcl through
+# wrappers of their own
+ROUTE_SCRIPT_sju := flow/route_top.tcl
 ECO_SCRIPT_sju := flow/eco_top.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
@@ -252,7 +255,7 @@ $(1)/8_grt.odb: $(1)/7_cts.odb $(1)/stamps/8_grt
 
 $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 	$$(call run,$(1)/logs/8_route.log, \
-	  LEVEL_DIR=$(1) $(5) $$(OPENROAD) flow/detail_route.tcl)
+	  LEVEL_DIR=$(1) $(5) $$(OPENROAD) $$(or $$(ROUTE_SCRIPT_$(2)),flow/detail_route.tcl))
 
 $(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
 	$$(call run,$(1)/logs/8_eco.log, \
