@@ -226,13 +226,16 @@ STAGE_SCRIPTS_9_final  := flow/final.tcl flow/load.tcl flow/gds.py
 STAGE_VARIABLES_6_chains := SCAN_CHAINS LOCKUP_CELL
 STAGE_VARIABLES_7_cts    := $(CTS_VARIABLES)
 STAGE_VARIABLES_8_grt    := $(CTS_VARIABLES)
-STAGE_VARIABLES_8_eco    := DONT_USE_CELLS
+STAGE_VARIABLES_8_route  := ROUTE_THREADS
+STAGE_VARIABLES_8_eco    := DONT_USE_CELLS ROUTE_THREADS
 STAGE_VARIABLES_9_final  := KLAYOUT_CELL_GDS
 STAGE_SDC_7_cts   := yes
 STAGE_SDC_8_grt := yes
 STAGE_SDC_8_eco := yes
 
-# The top's back end runs on eight threads, the lane's on four; each run repeats at its count.
+# The top's back end runs on eight threads, the lane's on four, and the detailed routing of
+# both (the route and ECO stages) on ten; each run repeats at its counts.
+ROUTE_THREADS := 10
 TOP_BACKEND_ENV := THREADS=8 LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
   TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux LANE_CLOCK_REPEAT_UM=50
 
@@ -255,11 +258,11 @@ $(1)/8_grt.odb: $(1)/7_cts.odb $(1)/stamps/8_grt
 
 $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 	$$(call run,$(1)/logs/8_route.log, \
-	  LEVEL_DIR=$(1) $(5) $$(OPENROAD) $$(or $$(ROUTE_SCRIPT_$(2)),flow/detail_route.tcl))
+	  LEVEL_DIR=$(1) $(5) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(or $$(ROUTE_SCRIPT_$(2)),flow/detail_route.tcl))
 
 $(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
 	$$(call run,$(1)/logs/8_eco.log, \
-	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) $$(OPENROAD) $$(or $$(ECO_SCRIPT_$(2)),flow/eco.tcl))
+	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(or $$(ECO_SCRIPT_$(2)),flow/eco.tcl))
 
 $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_eco.odb $(1)/stamps/9_final
 	$$(call run,$(1)/logs/9_final.log, \
