@@ -45,3 +45,8 @@ passed 8 of 8 in 13 minutes 22 seconds while the machine was otherwise idle
 A seventh trial on a clean clone of commit 9699425, with the top's new tree
 stage, passed 8 of 8 in 17 minutes 53 seconds while the top of run r9 ran its
 ECO stage on eight threads (``place_sju_lane`` 997 s, ``checks_sju`` 526 s).
+
+An eighth trial on a clean clone of commit d49c951, on a new machine, with
+the top's route stage wrapper and the routing thread count, passed 8 of 8 in
+14 minutes 17 seconds while the lane of run r10 routed on ten threads
+(``place_sju_lane`` 795 s, ``checks_sju`` 443 s).
