@@ -483,9 +483,11 @@ proc balance_port_registers {buffer_cell step_ps file} {
 # register's late one asks about 60 ps of delay between each input and its register,
 # which the hold repair gave as buffers: 2,519 of run r8's 3,113 hold buffers trace back
 # through buffers alone to an input port. Registers that only capture inputs, with setup
-# slack to spare, move to a buffer one level up the tree, beside the leaf's parent
-# buffer, so that they are clocked about one buffer's delay before the mean. A group that
-# would land more than LIMIT_PS before the mean stays where it was.
+# slack to spare, move to a buffer one level up the tree, so that they are clocked about
+# one buffer's delay before the mean. A group that would land more than LIMIT_PS before
+# the mean stays where it was. The buffer stands at the centre of its registers: beside
+# the leaf's parent buffer, as in run r10, a BUFx8 drove 20 registers over 77 um of wire,
+# and 49 of the lifted registers read up to 96 ps of clock slew at TT (limit 60).
 proc lift_input_registers {limit_ps min_slack_ps file} {
   set block [ord::get_db_block]
   set handle [open $file w]
@@ -517,15 +519,19 @@ proc lift_input_registers {limit_ps min_slack_ps file} {
       if {[llength $ancestors] < 3} {
         continue
       }
-      set parent ""
-      foreach iterm [[lindex $ancestors 1] getITerms] {
-        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-      }
       set leaf_driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
       }
-      lassign [$parent getLocation] x y
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set x [expr {round($x / [llength $pins])}]
+      set y [expr {round($y / [llength $pins])}]
       set output [odb::dbNet_create $block lift_[incr count]_net]
       $output setSigType CLOCK
       place_buffer [$leaf_driver getMaster] lift_$count $x $y [lindex $ancestors 2] $output
