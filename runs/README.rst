@@ -160,3 +160,33 @@ record beside this file.
      - 0
      - 0 (1 router marker before the ECO)
      - 2,775.1
+   * - r9
+     - 9699425
+     - sju
+     - detailed route; first ECO try stopped on 2 markers; machine replaced before the second
+     - +7.7 (extracted, flow)
+     - 0
+     - -10.7 (flow)
+     - 0
+     - 2 router markers
+     - -
+   * - r10
+     - 7065128
+     - sju_lane
+     - from an empty build folder: routed, ECO, GDS, whole sign-off runs in both IR cases (SIGNOFF PASS)
+     - +14.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 4,988.0
+   * - r10
+     - 7065128
+     - sju
+     - from an empty build folder: routed, first ECO round, GDS, whole sign-off runs in both IR cases (SIGNOFF OPEN)
+     - +16.8 func, +10.0 shift
+     - 0
+     - -1.4 func (SS), -0.8 (FF)
+     - 0
+     - 0
+     - 2,757.7

@@ -114,3 +114,8 @@ memories' edge). Commit 63ba5a6 gives the top's ECO stage a wrapper,
 ``flow/eco_top.tcl``, that adds a 50 nm Metal2 obstruction along both long
 edges of each of the top's five memories before the stage's edits and
 reroute. The lane's ECO stage and its stamp are unchanged.
+
+The machine of this run was replaced while the second ECO try, with the
+Metal2 obstructions, was running; none of the run's databases remained, so
+it has no final stage, sign-off or picture. Run r10 built both levels again
+from an empty build folder (``runs/r10_rebuild.rst``).

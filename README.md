@@ -8,72 +8,75 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r8](runs/img/sju_routed_r8.png)
+![Routed top level, run r10](runs/img/sju_routed_r10.png)
 
-The picture shows the routed top of run r8 after its ECO stage: the four hardened
-lanes (tan) along the south edge, the return-buffer and descriptor memories
-(blue) in the central column, and the top's own cells (grey) around them.
+The picture shows the routed top of run r10 after its first ECO round: the four
+hardened lanes (tan), the return-buffer and descriptor memories (blue) in the
+central column, and the top's own cells (grey) around them and in the strips
+along the die's long edges.
 
-**Status: not signed off.** The lane passes sign-off: SIGNOFF PASS in both
-IR cases on its layout of run r7, run again on the RTL of commit f1158be
-(whose lane netlist is run r7's but for source-line attributes). The top of
-run r8 was built with make from synthesis through its ECO stage to GDS on
-the lane's final views (commits a0fc64e to ec35618, record in
-`runs/r8_top_rebuild.rst`), and had a whole sign-off run in each IR case,
-recorded in `runs/signoff.csv`. Its open items are in `signoff/pending`:
-setup at SS on one clock gate's enable path, the shift-mode timing inside the
-test controller and on the functional inputs, `scan_frame`'s clock, and 15
-slew pins. Top figures are from run r8 after its ECO stage, lane figures
-from run r7.
+**Status: not signed off.** Run r10 (`runs/r10_rebuild.rst`) built both levels
+with make from an empty build folder to GDS (commits d49c951 to 7065128) and
+had a whole sign-off run at each level in each IR case, recorded in
+`runs/signoff.csv`. The lane passes: SIGNOFF PASS in both cases. The top ends
+SIGNOFF OPEN in both cases, with 27 checks passed and three open, each in
+`signoff/pending`: hold -1.4 ps at SS and -0.8 ps at FF on three input paths,
+clock slew up to 96 ps at TT at 49 lifted input registers, and 11 pins over
+the slew limit at the far ends of lane 0's long output wires. Every setup
+check, the shift mode, the port skew, DRC, LVS, the gate-level runs and all
+15 of the project's targets pass. Figures below are from run r10, lane and
+top.
 
-Run r9 (`runs/r9_top_input_registers.rst`) builds the top again from its
-tree stage at commit 9699425: lite_clk is balanced to clk again after the
-lanes, and registers that only capture inputs are clocked one buffer level
-early, which at global route took the top's hold buffers from 8.30% to
-7.23% of its cell area. Its first ECO try stopped on 2 Metal2 spacing
-markers at two memories' edges; the top's ECO stage now obstructs Metal2
-along the memories' edges (63ba5a6). Until r9's sign-off is recorded, the
-committed flow does not reproduce run r8's top: `make final-top` rebuilds
-the top from its tree stage.
+The committed flow goes two steps further than run r10: the top's ECO stage
+runs a second round on the first round's database (a4394f2), and the tree
+stage places each lifted group's buffer at the centre of its registers
+(701adf6). `make final-top` therefore rebuilds the top from its tree stage;
+that build is run r11, in progress.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane setup, SS (func, shift, bist) | WNS >= 0 | +7.5, +240.8, +7.5 ps (sign-off, extracted; TNS 0) | r7 |
-| Lane setup, TT and FF (func) | WNS >= 0 | +137.4 and +182.3 ps | r7 |
-| Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +24.9, +12.9, +3.7 ps | r7 |
-| Top setup, SS (func) | WNS >= 0 | -45.0 ps (m_axi_arready to a clock gate's enable, 7 endpoints, TNS -63.9 ps); flat timing -50.3 ps; miss | r8 |
-| Top hold (func, shift) | WNS >= 0 | func +29.2, +14.3, +4.3 ps at SS, TT, FF (flat timing -1.5 ps at FF); shift -144.3 ps at SS inside the test controller (6 endpoints); miss | r8 |
+| Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r10 |
+| Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps | r10 |
+| Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r10 |
+| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +16.8, +127.0, +183.0 ps (TNS 0); shift +10.0, +120.1, +176.0 ps | r10 |
+| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | -1.4 ps (1 endpoint), +3.2 ps, -0.8 ps (2 endpoints, TNS -1.4 ps), input paths; shift +13.0, +13.5, +1.0 ps; miss | r10 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r7 (bench of both runs) |
-| Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,699 placed | r7 |
-| Top's own cells | about 16,000 (lock: 32,000) | 20,485 placed | r8 |
-| SLVT share | at most 35% of cells | lane 15.5%, top 11.0% (2,260 of 20,485) | r7, r8 |
-| Hold buffers | under 8% of cell area | lane 4.49%, top 8.18% (226.9 of 2,775.1 um2, 3,113 cells), miss | r7, r8 |
-| Lane utilization | 54% | 53.8% routed (sign-off) | r7 |
-| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1) | r7 |
-| Top channels | at most 12 um | 11.88 um widest | r7 |
-| South-edge pin order | the combine unit's order | 1,774 pins in order | r7 |
-| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233; 512 lane crossings, each through a lockup latch | r7 lane, r8 top |
-| Top clock-pin slew at TT | at most 60 ps | 44.3 ps | r8 |
-| Top port registers | within 50 ps of their clock's mean | 62.2 ps (scan_frame late; 83.6 ps in shift), miss | r8 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.22% (VDD) at 120.3 mW, sum 1.61% | r7 lane, r8 top |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.74% (VDD) at 55.4 mW, sum 0.96% | r7 lane, r8 top |
-| Lane DRC, LVS | clean | 0 violations (18,508 stock markers), LVS clean, router clean | r7 |
-| Lane clock-pin slew at TT | at most 60 ps | 43.2 ps | r7 |
-| Top DRC, LVS | clean | DRC 0 violations on 155 of 774 windows (156,092 stock markers), LVS clean, router clean | r8 |
-| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top met (29 of 30, 19 of 20) | r7 lane, r8 top |
-| Coverage | 90% lines and branches | lane 99.3% and 98.7%; met at the top, in CI | r7 |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r10 (bench of every sign-off run) |
+| Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,694 placed | r10 |
+| Top's own cells | about 16,000 (lock: 32,000) | 13,058 logic cells, 20,205 placed; 115,606 at both levels | r10 |
+| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 11.2% (2,264 of 20,205) | r10 |
+| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 7.44% (205.3 of 2,757.7 um2, 2,816 cells) | r10 |
+| Lane utilization | 54% | 53.8% routed (sign-off) | r10 |
+| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.0% (sign-off); lane 74.304 x 146.340 um | r10 |
+| Top channels | at most 12 um | 11.88 um widest | r10 |
+| South-edge pin order | the combine unit's order | 1,774 pins in order | r10 |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r10 |
+| Top clock-pin slew at TT | at most 60 ps | 96.0 ps at 49 lifted input registers, miss | r10 |
+| Top port registers | within 50 ps of their clock's mean | 49.7 ps at SS | r10 |
+| Top signal slew | Liberty limits | 11 pins over at SS, worst 0.518 ns against 0.32, miss | r10 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.36% (VSS) at 120.4 mW, sum 1.74% | r10 |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.72% (VDD) at 55.4 mW, sum 0.95% | r10 |
+| Lane DRC, LVS | clean | 0 violations on 36 of 120 windows (18,713 stock markers), LVS clean, router clean | r10 |
+| Lane clock-pin slew at TT | at most 60 ps | 43.6 ps | r10 |
+| Top DRC, LVS | clean | 0 violations on 155 of 774 windows (154,169 stock markers), LVS clean, router clean | r10 |
+| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r10 |
+| Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 |
 
-Our own checks on the final netlists of run r8's top and run r7's lane: the
-scan shift through all 128 chains, the BIST of all 13 macros and the
-four-state reset simulation pass. Flat timing of both netlists with their
-parasitics fails in func at SS (setup -50.3 ps on the clock gate's enable
-path that sign-off names) and at FF (hold -1.5 ps from lane 1's refill
-request registers into the top's), and in shift with the test controller's
-misses; TT passes in func and bist. The targets script passes 14 of 15: the
-top's hold buffers take 8.18% of its cell area.
+The IR sums are those of the targets script, which reads each level's worst
+rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%.
+
+Our own checks on the final netlists of run r10: the scan shift through all
+128 chains, the BIST of all 13 macros and the four-state reset simulation
+pass, and the targets script passes all 15 targets. Flat timing of both
+levels' netlists with their parasitics passes at TT in func and at TT and FF
+in shift, and fails at SS in every mode on setup, -20.5 ps (TNS -24.8 ps)
+from the top's `u_top_bist.desc_bist_select` into lane 0's
+`u_control.st_busy`, a path that sign-off, on the lane's timing view, reads
+with positive slack; at SS on hold, -2.9 ps on the input path that sign-off
+names; and at FF on hold, -4.5 ps (TNS -21.3 ps) from lane 1's refill
+request registers into the top's. Bist reads as func.
 
 ## Work items
 
@@ -84,50 +87,64 @@ top's hold buffers take 8.18% of its cell area.
 | Self-checking bench, 12 runs, passes at both levels | closed |
 | Constraints for func, shift and bist at both levels | closed |
 | Flow through placement at both levels, CI | closed |
-| Scan chains with lockup latches, chain description | closed at the lane, stitched at the top; `doc/scan_chains.rst` is written from both final databases |
-| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers and port registers are balanced too (r8), with the test controller's registers moved together since 806043b, not yet built |
-| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r7) |
-| Top detailed routing, GDS, sign-off | run r8 built with make through its ECO stage to GDS; whole runs in both IR cases, recorded; open items in `signoff/pending` |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; scan, BIST and reset pass on r8, flat timing and targets fail as listed |
-| Hand-off views (`make handoff`) | written; not built from run r8, because `make handoff` depends on `final-top`, which since 806043b rebuilds the top from its tree |
+| Scan chains with lockup latches, chain description | closed: 128 chains at both levels; `doc/scan_chains.rst` is written from both final databases (r10) |
+| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers, port registers and input registers are balanced too (r10); the lifted registers' buffers stand at their registers' centre since 701adf6 (run r11) |
+| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r10, as in r7) |
+| Top detailed routing, GDS, sign-off | run r10 built with make from an empty build folder to GDS; whole runs in both IR cases, SIGNOFF OPEN, recorded; open items in `signoff/pending`; run r11 in progress |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; on run r10 scan, BIST, reset and all 15 targets pass, flat timing as below |
+| Hand-off views (`make handoff`) | written; not built from run r10, because `make handoff` depends on `final-top`, which since a4394f2 rebuilds the top's ECO stage and since 701adf6 its tree |
 
 ## Open items and known weaknesses
 
-- The top of run r8 misses setup by 45.0 ps at SS on the path from
-  `m_axi_arready` to the enable of the clock gate that it drives, whose
-  clock pin sits near the root of its branch (29.0 ps before the ECO stage,
-  whose reroute made it worse). In shift it misses setup at 269 functional
-  inputs and hold inside the test controller, and `scan_frame` lies 62 ps
-  after its clock's mean, all from the tree stage's port balance, which
-  delayed half of the test controller's registers by about 215 ps. The tree
-  stage is fixed (commit 806043b, tried at the tree stage only); the top
-  must be built again from its tree for it to count. 15 pins exceed the slew
-  limit at the inputs of repair buffers on long wires, worst 0.526 ns
-  against 0.32.
-- The top's ECO stage reroutes every signal net and fails on any marker.
-  In run r8 it took 113 minutes, most of it in the detailed router's last
-  passes on a few markers, and ended with none. Its guide check was seen to
-  fail on a copy of the routed lane with one net's guides removed; its
-  check of markers and unwired nets has not yet been seen to fail.
-- The top's hold buffers take 8.18% of its cell area in run r8 (7.93% in
-  run r7), over the 8% target. Flat timing reads hold 4 to 6 ps worse on
-  the lanes' refill request outputs than sign-off, which times the top on
-  the lanes' views.
-- The tree stage balances clocks on placement estimates. In run r8 it
-  brought the lite port registers to 685 ps against clk's 674 ps at SS;
-  sign-off, on the routed top, reads 612 ps against 749 ps. The lanes'
-  balance overshoots, because a delay buffer at a lane's clock root gives
-  about 28 ps against the 20 ps step, and the top's registers end about
-  170 ps later than the tree built them.
+- The top of run r10 misses hold by 1.4 ps at SS and 0.8 ps at FF on three
+  input paths, which the flow's own timing read at +0.5 ps: the flow counts
+  the ports' budgets from a mean register that it picks with both corners
+  loaded, and reads hold on the ports about 2 ps better than sign-off. The
+  top's second ECO round (a4394f2) times hold with 3 ps more uncertainty; it
+  reads the constraints' 10 ps of hold uncertainty from their text and
+  stops if that line changes.
+- 49 lifted input registers of run r10 read up to 96 ps of clock slew at TT
+  (limit 60): the tree stage put each lifted group's buffer beside the
+  leaf's parent buffer, up to 77 um from its registers. Since 701adf6 it
+  stands at their centre (run r11).
+- 11 pins of run r10 exceed the slew limit at SS, worst 0.518 ns against
+  0.32, at the far ends of the wires of about 160 um that carry lane 0's
+  outputs down the channel beside it to the registers under the lanes, each
+  driven by a BUFx2 that the first ECO round placed on global-route
+  estimates. The second ECO round repairs on the extracted wires.
+- The top's ECO stage reroutes every signal net and fails on any router
+  marker or unwired net. That check failed in run r9, on 2 Metal2 spacing
+  markers at two memories' west edges. The detailed router puts vias from
+  Metal2 to Metal3 on the last Metal3 track before an obstruction's edge and
+  misjudges the via's Metal2 end there: the route stage's Metal2
+  obstructions along the memories' edges (ac53329) gave 2 shorts against
+  themselves in run r10, and the ECO's Metal3 obstructions (7065128) gave a
+  clean reroute. The route stage keeps its Metal2 obstructions, whose
+  markers the ECO's reroute clears; the comment at the head of
+  `flow/memory_edges.tcl` still names the ECO stage, which no longer uses
+  it, and changing it would rebuild the route stage. The guide check was
+  seen to fail on a copy of the routed lane with one net's guides removed.
+- Flat timing reads hold on the lanes' refill request outputs 4 to 6 ps
+  worse than sign-off, which times the top on the lanes' views, and in run
+  r10 setup 37 ps worse on the path from the top's
+  `u_top_bist.desc_bist_select` into lane 0's `u_control.st_busy` (flat
+  -20.5 ps at SS), where the lane's first inverter behind its pin, an INVx1,
+  takes 349 ps at the slew of the top's long wire. Which part of the lane's
+  timing view reads it faster has not been traced.
+- The tree stage balances clocks on placement estimates. The lanes' balance
+  overshoots, because a delay buffer at a lane's clock root gives about
+  28 ps against the 20 ps step, and the top's registers end about 120 to
+  170 ps later than the tree built them (666.8 to 786.2 ps in run r10).
 - The false paths through the lanes' scan pins outside shift are paths
   inside one clock. Their proof is sign-off's equivalence of each level with
   its RTL with the scan enables held low, where the scan pins drive nothing,
   together with the RTL's clearing of the internal scan enable whenever
   `test_mode` is low; no bench assertion checks them.
-- Lane routing in run r7 took 75 minutes, three times run r5's: global
-  routing added 909 hold buffers, and about 800 of the lane's 3,062 hold
-  buffers stand in three 10 um squares beside the first prefetch memory and
-  the south edge.
+- Lane routing in run r7 took 75 minutes on four threads (45 minutes on
+  ten in run r10), three times run r5's: global routing adds 905 hold
+  buffers, and about 800 of the lane's hold buffers stand in three 10 um
+  squares beside the first prefetch memory and the south edge, where the
+  router's last passes work on one or two threads.
 - The lanes' refill-input check moved from `sju_refill_input` to the end of
   `sju_lane`, outside synthesis, so that it runs only after four cycles of
   reset and while the scan enable is low. In run r7 it fired in every
@@ -201,8 +218,9 @@ The flow, stage by stage or to GDS:
     make handoff      # lane LEF and Liberty, top GDS, netlists, SPEF, SDC, IR maps
 
 A stage runs again when the content of its scripts, constraints or settings
-changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread count; the top's tree, routing and
-ECO stages run on eight.
+changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread
+count; the top's tree and global route run on eight, and the detailed routing
+of both levels (route and ECO stages) on ten (`ROUTE_THREADS`).
 
 Each stage writes `build/<level>/N_stage.odb` and its reports under
 `build/<level>/reports/`. `python3 model/sju_model.py NAME` checks a case in
