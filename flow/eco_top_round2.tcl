@@ -34,7 +34,7 @@ set eco_extra_hold_ps 3
 set handle [open $::env(FLOW_DIR)/../constraints/sju_common.sdc]
 set sdc_text [read $handle]
 close $handle
-if {![string match "*\nset_clock_uncertainty -hold 10 \[all_clocks\]\n*" $sdc_text]} {
+if {[string first "\nset_clock_uncertainty -hold 10 \[all_clocks\]\n" $sdc_text] < 0} {
   error "the constraints no longer set 10 ps of hold uncertainty on every clock"
 }
 rename set_dont_use flow_set_dont_use

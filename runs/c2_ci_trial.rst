@@ -50,3 +50,7 @@ An eighth trial on a clean clone of commit d49c951, on a new machine, with
 the top's route stage wrapper and the routing thread count, passed 8 of 8 in
 14 minutes 17 seconds while the lane of run r10 routed on ten threads
 (``place_sju_lane`` 795 s, ``checks_sju`` 443 s).
+
+A ninth trial on a clean clone of commit 056c324, with run r10's records,
+passed 8 of 8 in 11 minutes 25 seconds while the top of run r11 routed on
+ten threads (``place_sju_lane`` 623 s, ``checks_sju`` 356 s).
