@@ -190,3 +190,13 @@ record beside this file.
      - 0
      - 0
      - 2,757.7
+   * - r11
+     - e801f20
+     - sju
+     - from the tree stage: routed, two ECO rounds, GDS, whole sign-off runs in both IR cases (SIGNOFF OPEN)
+     - +6.4 func, -1.8 shift
+     - -1.8 shift
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,769.6

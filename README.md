@@ -8,30 +8,28 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r10](runs/img/sju_routed_r10.png)
+![Routed top level, run r11](runs/img/sju_routed_r11.png)
 
-The picture shows the routed top of run r10 after its first ECO round: the four
-hardened lanes (tan), the return-buffer and descriptor memories (blue) in the
-central column, and the top's own cells (grey) around them and in the strips
-along the die's long edges.
+The picture shows the routed top of run r11 after its two ECO rounds: the
+four hardened lanes (tan), the return-buffer and descriptor memories (blue)
+in the central column, and the top's own cells (grey) around them and in the
+strips along the die's long edges.
 
-**Status: not signed off.** Run r10 (`runs/r10_rebuild.rst`) built both levels
-with make from an empty build folder to GDS (commits d49c951 to 7065128) and
-had a whole sign-off run at each level in each IR case, recorded in
-`runs/signoff.csv`. The lane passes: SIGNOFF PASS in both cases. The top ends
-SIGNOFF OPEN in both cases, with 27 checks passed and three open, each in
-`signoff/pending`: hold -1.4 ps at SS and -0.8 ps at FF on three input paths,
-clock slew up to 96 ps at TT at 49 lifted input registers, and 11 pins over
-the slew limit at the far ends of lane 0's long output wires. Every setup
-check, the shift mode, the port skew, DRC, LVS, the gate-level runs and all
-15 of the project's targets pass. Figures below are from run r10, lane and
-top.
-
-The committed flow goes two steps further than run r10: the top's ECO stage
-runs a second round on the first round's database (a4394f2), and the tree
-stage places each lifted group's buffer at the centre of its registers
-(701adf6). `make final-top` therefore rebuilds the top from its tree stage;
-that build is run r11, in progress.
+**Status: not signed off.** Run r10 (`runs/r10_rebuild.rst`) built both
+levels with make from an empty build folder to GDS; the lane passes its two
+whole sign-off runs (SIGNOFF PASS in both IR cases). Run r11
+(`runs/r11_top_lift_centre.rst`) built the top again from its tree stage
+with the committed flow (tree stage 701adf6, two ECO rounds e801f20) on that
+lane, and had a whole sign-off run in each IR case, recorded in
+`runs/signoff.csv`: SIGNOFF OPEN in both, 27 checks passed and three open,
+each in `signoff/pending`: setup -1.8 ps at SS in shift on one endpoint,
+port skew 57.6 ps against the limit of 50 at four port registers, and 8
+pins over the slew limit on lane 0's long output wires. Every hold check,
+func and bist setup, the clock slew, DRC, LVS, the gate-level runs and all
+15 of the project's targets pass. `make final-lane final-top` at this
+commit rebuilds runs r10 (lane) and r11 (top); the hand-off views were
+built from them. Figures below are from run r10 for the lane and run r11
+for the top.
 
 ## Targets
 
@@ -40,43 +38,43 @@ that build is run r11, in progress.
 | Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r10 |
 | Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps | r10 |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r10 |
-| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +16.8, +127.0, +183.0 ps (TNS 0); shift +10.0, +120.1, +176.0 ps | r10 |
-| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | -1.4 ps (1 endpoint), +3.2 ps, -0.8 ps (2 endpoints, TNS -1.4 ps), input paths; shift +13.0, +13.5, +1.0 ps; miss | r10 |
+| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +6.4, +116.3, +177.9 ps (TNS 0); shift -1.8 ps (1 endpoint, TNS -1.8 ps), +108.3, +168.6 ps; miss in shift | r11 |
+| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +6.2, +12.3, +5.6 ps; shift +21.9, +16.0, +5.8 ps | r11 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r10 (bench of every sign-off run) |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r10, r11 (bench of every sign-off run) |
 | Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,694 placed | r10 |
-| Top's own cells | about 16,000 (lock: 32,000) | 13,058 logic cells, 20,205 placed; 115,606 at both levels | r10 |
-| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 11.2% (2,264 of 20,205) | r10 |
-| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 7.44% (205.3 of 2,757.7 um2, 2,816 cells) | r10 |
+| Top's own cells | about 16,000 (lock: 32,000) | 13,058 logic cells, 20,358 placed; 115,606 at both levels | r11 |
+| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 11.1% (2,259 of 20,358) | r10 lane, r11 top |
+| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 7.75% (214.8 of 2,769.6 um2, 2,946 cells) | r10 lane, r11 top |
 | Lane utilization | 54% | 53.8% routed (sign-off) | r10 |
-| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.0% (sign-off); lane 74.304 x 146.340 um | r10 |
-| Top channels | at most 12 um | 11.88 um widest | r10 |
-| South-edge pin order | the combine unit's order | 1,774 pins in order | r10 |
-| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r10 |
-| Top clock-pin slew at TT | at most 60 ps | 96.0 ps at 49 lifted input registers, miss | r10 |
-| Top port registers | within 50 ps of their clock's mean | 49.7 ps at SS | r10 |
-| Top signal slew | Liberty limits | 11 pins over at SS, worst 0.518 ns against 0.32, miss | r10 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.36% (VSS) at 120.4 mW, sum 1.74% | r10 |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.72% (VDD) at 55.4 mW, sum 0.95% | r10 |
+| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.0% (sign-off); lane 74.304 x 146.340 um | r10, r11 |
+| Top channels | at most 12 um | 11.88 um widest | r11 |
+| South-edge pin order | the combine unit's order | 1,774 pins in order | r11 |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r10 lane, r11 top |
+| Top clock-pin slew at TT | at most 60 ps | 40.9 ps (run r10: 96.0 ps at 49 lifted registers) | r11 |
+| Top port registers | within 50 ps of their clock's mean | 57.6 ps at SS (`u_axi_read.read_pointer[1]` late; 4 of 499 over), miss | r11 |
+| Top signal slew | Liberty limits | 8 pins over at SS, worst 0.516 ns against 0.32, miss | r11 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.39% (VSS) at 120.4 mW, sum 1.77% | r10 lane, r11 top |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.72% (VDD) at 55.4 mW, sum 0.95% | r10 lane, r11 top |
 | Lane DRC, LVS | clean | 0 violations on 36 of 120 windows (18,713 stock markers), LVS clean, router clean | r10 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.6 ps | r10 |
-| Top DRC, LVS | clean | 0 violations on 155 of 774 windows (154,169 stock markers), LVS clean, router clean | r10 |
-| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r10 |
-| Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 |
+| Top DRC, LVS | clean | 0 violations on 155 of 774 windows (154,405 stock markers), LVS clean, router clean | r11 |
+| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r10 lane, r11 top |
+| Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 lane, r11 top |
 
 The IR sums are those of the targets script, which reads each level's worst
 rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%.
 
-Our own checks on the final netlists of run r10: the scan shift through all
-128 chains, the BIST of all 13 macros and the four-state reset simulation
-pass, and the targets script passes all 15 targets. Flat timing of both
-levels' netlists with their parasitics passes at TT in func and at TT and FF
-in shift, and fails at SS in every mode on setup, -20.5 ps (TNS -24.8 ps)
-from the top's `u_top_bist.desc_bist_select` into lane 0's
-`u_control.st_busy`, a path that sign-off, on the lane's timing view, reads
-with positive slack; at SS on hold, -2.9 ps on the input path that sign-off
-names; and at FF on hold, -4.5 ps (TNS -21.3 ps) from lane 1's refill
-request registers into the top's. Bist reads as func.
+Our own checks on the final netlists of run r11's top and run r10's lane:
+the scan shift through all 128 chains, the BIST of all 13 macros and the
+four-state reset simulation pass, and the targets script passes all 15
+targets. Flat timing of both levels' netlists with their parasitics passes
+at TT in func and at TT and FF in shift, and fails at SS on setup, -35.3 ps
+(TNS -78.4 ps in func) from the top's `u_top_bist.desc_bist_select` into
+lane 0's `u_control.st_busy`, a path that sign-off, on the lane's timing
+view, reads with positive slack, and at FF in func on hold, -4.7 ps (TNS
+-27.5 ps) from lane 1's refill request registers into the top's. Hold at SS
+passes (+0.6 ps). Bist reads as func.
 
 ## Work items
 
@@ -88,31 +86,41 @@ request registers into the top's. Bist reads as func.
 | Constraints for func, shift and bist at both levels | closed |
 | Flow through placement at both levels, CI | closed |
 | Scan chains with lockup latches, chain description | closed: 128 chains at both levels; `doc/scan_chains.rst` is written from both final databases (r10) |
-| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers, port registers and input registers are balanced too (r10); the lifted registers' buffers stand at their registers' centre since 701adf6 (run r11) |
+| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers, port registers and input registers are balanced too, the lifted groups' buffers at their registers' centre (r11); port skew 57.6 ps at four port registers, open |
 | Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r10, as in r7) |
-| Top detailed routing, GDS, sign-off | run r10 built with make from an empty build folder to GDS; whole runs in both IR cases, SIGNOFF OPEN, recorded; open items in `signoff/pending`; run r11 in progress |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; on run r10 scan, BIST, reset and all 15 targets pass, flat timing as below |
-| Hand-off views (`make handoff`) | written; not built from run r10, because `make handoff` depends on `final-top`, which since a4394f2 rebuilds the top's ECO stage and since 701adf6 its tree |
+| Top detailed routing, GDS, sign-off | run r11 built with make from its tree stage to GDS with two ECO rounds; whole runs in both IR cases, SIGNOFF OPEN, recorded; open items in `signoff/pending` |
+| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; on run r11 scan, BIST, reset and all 15 targets pass, flat timing fails as above |
+| Hand-off views (`make handoff`) | built from runs r10 and r11 into `build/handoff/` with a MANIFEST of hashes (not committed) |
 
 ## Open items and known weaknesses
 
-- The top of run r10 misses hold by 1.4 ps at SS and 0.8 ps at FF on three
-  input paths, which the flow's own timing read at +0.5 ps: the flow counts
-  the ports' budgets from a mean register that it picks with both corners
-  loaded, and reads hold on the ports about 2 ps better than sign-off. The
-  top's second ECO round (a4394f2) times hold with 3 ps more uncertainty; it
-  reads the constraints' 10 ps of hold uncertainty from their text and
-  stops if that line changes.
-- 49 lifted input registers of run r10 read up to 96 ps of clock slew at TT
-  (limit 60): the tree stage put each lifted group's buffer beside the
-  leaf's parent buffer, up to 77 um from its registers. Since 701adf6 it
-  stands at their centre (run r11).
-- 11 pins of run r10 exceed the slew limit at SS, worst 0.518 ns against
+- The top of run r11 misses setup by 1.8 ps at SS in shift on the path from
+  `m_axi_arready` to the clock gate `_14834_`, which in shift counts from
+  `scan_frame`'s clock. In run r10, before the second ECO round, it missed
+  hold by 1.4 ps at SS and 0.8 ps at FF on three input paths that the flow
+  read at +0.5 ps: the flow counts the ports' budgets from a mean register
+  that it picks with both corners loaded, and reads hold on the ports about
+  2 ps better than sign-off. The second ECO round (a4394f2) times hold with
+  3 ps more uncertainty, and every hold check of run r11 passes. It reads
+  the constraints' 10 ps of hold uncertainty from their text and stops if
+  that line changes. That check was seen to refuse a copy of the
+  constraints with 12 ps, by hand and not in a test; its first version
+  refused the constraints as they are and stopped run r11's ECO stage after
+  its first round (fixed in e801f20).
+- Port skew in run r11: `u_axi_read.read_pointer[1]` and three other port
+  registers lie up to 57.6 ps after their clock's mean at SS (limit 50).
+  With the lifted groups' buffers at their registers (701adf6), which mended
+  run r10's clock slew of 96 ps at 49 lifted registers, the lift took 330
+  registers from 26 leaves (317 from 20 in run r10) and the mean moved; the
+  tree stage read this register at +37.3 ps on placement estimates.
+- 8 pins of run r11 exceed the slew limit at SS, worst 0.516 ns against
   0.32, at the far ends of the wires of about 160 um that carry lane 0's
-  outputs down the channel beside it to the registers under the lanes, each
-  driven by a BUFx2 that the first ECO round placed on global-route
-  estimates. The second ECO round repairs on the extracted wires.
-- The top's ECO stage reroutes every signal net and fails on any router
+  outputs down the channel beside it to the registers under the lanes. Both
+  ECO rounds put BUFx2 drivers at the north end of these wires: the ECO's
+  `repair_design` runs without estimated parasitics (EST-0027), so a net
+  that it creates is judged without its wire.
+- The top's ECO stage reroutes every signal net in each of its two rounds
+  (2,765 s for both in run r11) and fails on any router
   marker or unwired net. That check failed in run r9, on 2 Metal2 spacing
   markers at two memories' west edges. The detailed router puts vias from
   Metal2 to Metal3 on the last Metal3 track before an obstruction's edge and
@@ -125,12 +133,14 @@ request registers into the top's. Bist reads as func.
   it, and changing it would rebuild the route stage. The guide check was
   seen to fail on a copy of the routed lane with one net's guides removed.
 - Flat timing reads hold on the lanes' refill request outputs 4 to 6 ps
-  worse than sign-off, which times the top on the lanes' views, and in run
-  r10 setup 37 ps worse on the path from the top's
-  `u_top_bist.desc_bist_select` into lane 0's `u_control.st_busy` (flat
-  -20.5 ps at SS), where the lane's first inverter behind its pin, an INVx1,
-  takes 349 ps at the slew of the top's long wire. Which part of the lane's
-  timing view reads it faster has not been traced.
+  worse than sign-off, which times the top on the lanes' views, and setup
+  on the path from the top's `u_top_bist.desc_bist_select` into lane 0's
+  `u_control.st_busy` at -35.3 ps at SS in run r11 (-20.5 ps in run r10),
+  where sign-off, whose worst setup path in func at SS has +6.4 ps, reads
+  it with positive slack. In the flat netlist the lane's first inverter
+  behind its pin, an INVx1, takes 343 ps (349 in run r10) at the slew of the top's
+  long wire. Which part of the lane's timing view reads it faster has not
+  been traced.
 - The tree stage balances clocks on placement estimates. The lanes' balance
   overshoots, because a delay buffer at a lane's clock root gives about
   28 ps against the 20 ps step, and the top's registers end about 120 to
