@@ -216,8 +216,8 @@ the top from its tree stage; the same goes for ``make handoff``, which was
 not run. ``make ir-maps`` drew the IR maps under ``runs/img/`` from these
 sign-off runs.
 
-Flat timing's setup miss is a path that sign-off reads on the lane's timing
-view with positive slack: in the flat netlist the top's buffer drives lane
-0's pin over a long wire, and the lane's first inverter behind the pin
-(``u_lane0/_26751_``, INVx1) then takes 349 ps. Which part of the lane's
-timing view reads this path so much faster has not been traced.
+Flat timing's setup miss runs into lane 0's ``mbist_en`` pin, which the
+lane's constraints hold constant, so that sign-off does not time it (run r11's
+record traces it): in the flat netlist the top's buffer drives the pin over a
+long wire, and the lane's first inverter behind it (``u_lane0/_26751_``,
+INVx1) then takes 349 ps.

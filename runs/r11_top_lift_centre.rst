@@ -130,3 +130,12 @@ These ran with make in this checkout (``make flat-timing netsim-scan
 netsim-bist netsim-reset targets chain-doc ir-maps handoff``), with every
 stage up to date. The IR maps under ``runs/img/`` are this run's top and
 run r10's lane.
+
+Flat timing's setup miss runs from the top's BIST mode register (named
+``u_top_bist.desc_bist_select`` after synthesis merged it with
+``lane_mbist_en``) into lane 0's ``mbist_en`` pin, whose first inverter, an
+INVx1, takes 342.6 ps at the slew of the top's wire. The lane's constraints
+hold ``mbist_en`` constant by case analysis, so the lane's timing view has
+no arc from that pin and sign-off at the top does not time the path. The
+register changes only on the first edge after reset, while the lanes are
+still in reset.

@@ -71,8 +71,9 @@ four-state reset simulation pass, and the targets script passes all 15
 targets. Flat timing of both levels' netlists with their parasitics passes
 at TT in func and at TT and FF in shift, and fails at SS on setup, -35.3 ps
 (TNS -78.4 ps in func) from the top's `u_top_bist.desc_bist_select` into
-lane 0's `u_control.st_busy`, a path that sign-off, on the lane's timing
-view, reads with positive slack, and at FF in func on hold, -4.7 ps (TNS
+lane 0's `u_control.st_busy` through the lane's `mbist_en` pin, which the
+lane's constraints hold constant, so that sign-off does not time it (see
+the open items), and at FF in func on hold, -4.7 ps (TNS
 -27.5 ps) from lane 1's refill request registers into the top's. Hold at SS
 passes (+0.6 ps). Bist reads as func.
 
@@ -133,14 +134,19 @@ passes (+0.6 ps). Bist reads as func.
   it, and changing it would rebuild the route stage. The guide check was
   seen to fail on a copy of the routed lane with one net's guides removed.
 - Flat timing reads hold on the lanes' refill request outputs 4 to 6 ps
-  worse than sign-off, which times the top on the lanes' views, and setup
-  on the path from the top's `u_top_bist.desc_bist_select` into lane 0's
-  `u_control.st_busy` at -35.3 ps at SS in run r11 (-20.5 ps in run r10),
-  where sign-off, whose worst setup path in func at SS has +6.4 ps, reads
-  it with positive slack. In the flat netlist the lane's first inverter
-  behind its pin, an INVx1, takes 343 ps (349 in run r10) at the slew of the top's
-  long wire. Which part of the lane's timing view reads it faster has not
-  been traced.
+  worse than sign-off, which times the top on the lanes' views.
+- Flat timing's setup miss at SS (-35.3 ps in run r11, -20.5 ps in run r10)
+  runs from the top's BIST mode register into lane 0's `mbist_en` pin and on
+  to `u_control.st_busy`; the lane's first inverter behind the pin, an INVx1
+  that drives three cells, takes 343 ps at the slew of the top's long wire.
+  The lane's constraints hold `mbist_en` constant in each mode (case
+  analysis), so its timing view has no arc from that pin and sign-off at the
+  top does not time the path; the top's constraints hold the `mbist_en`
+  port constant, but not the register behind it. Synthesis merged
+  `lane_mbist_en` with `bist_run` (both load `bist_mode` after reset), so the
+  register is named `u_top_bist.desc_bist_select`. The register changes only
+  on the first edge after reset, while the lanes are still in reset, so the
+  path is static in operation; no constraint or bench assertion says so yet.
 - The tree stage balances clocks on placement estimates. The lanes' balance
   overshoots, because a delay buffer at a lane's clock root gives about
   28 ps against the 20 ps step, and the top's registers end about 120 to
