@@ -54,3 +54,7 @@ the top's route stage wrapper and the routing thread count, passed 8 of 8 in
 A ninth trial on a clean clone of commit 056c324, with run r10's records,
 passed 8 of 8 in 11 minutes 25 seconds while the top of run r11 routed on
 ten threads (``place_sju_lane`` 623 s, ``checks_sju`` 356 s).
+
+A tenth trial on a clean clone of commit 49b4e60, with run r11's records,
+passed 8 of 8 in 10 minutes 7 seconds while the machine was otherwise idle
+(``place_sju_lane`` 554 s, ``checks_sju`` 300 s).
