@@ -90,3 +90,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_elements_per_kcycle"
 min = 3960
+
+# Outline frozen at RTL freeze: 425.25 x 170.10 um, 2.5:1, from four lanes at 54%
+# utilization, two channels of at most 12 um and the memory column.
+[[goal]]
+figure = "die_area_um2"
+max = 72336

@@ -28,3 +28,8 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline frozen at RTL freeze: 74.304 x 146.340 um at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 10874
