@@ -100,28 +100,42 @@ if {$top_mode eq "shift"} {
   set lite_clock [at_mean_arrival lite_clk]
 }
 
+# In shift the tester holds the functional inputs and changes them only at a frame's
+# start, with the scan pins, and it reads no functional output, so in shift these ports
+# count from shift_top with the scan pins' budget. Counted from clk, m_axi_arready reached
+# a clock gate's enable 1.8 ps late at SS through the shift_top tree (run r11), a change
+# that the tester never makes.
+if {$top_mode eq "shift"} {
+  set port_clock [at_mean_arrival shift_top]
+} else {
+  set port_clock $core_clock
+}
+proc port_budget {budget_ps} {
+  expr {$::top_mode eq "shift" ? 2000 : $budget_ps}
+}
+
 # AXI4 read master
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp*}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready}]
-set_input_delay {*}$core_clock -max 550 $axi_inputs
-set_input_delay {*}$core_clock -min 0 $axi_inputs
-set_output_delay {*}$core_clock -max 550 $axi_outputs
-set_output_delay {*}$core_clock -min 0 $axi_outputs
+set_input_delay {*}$port_clock -max [port_budget 550] $axi_inputs
+set_input_delay {*}$port_clock -min 0 $axi_inputs
+set_output_delay {*}$port_clock -max [port_budget 550] $axi_outputs
+set_output_delay {*}$port_clock -min 0 $axi_outputs
 
 # descriptors
 set desc_inputs [get_ports {desc_valid desc_data*}]
-set_input_delay {*}$core_clock -max 450 $desc_inputs
-set_input_delay {*}$core_clock -min 0 $desc_inputs
-set_output_delay {*}$core_clock -max 450 [get_ports desc_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports desc_ready]
+set_input_delay {*}$port_clock -max [port_budget 450] $desc_inputs
+set_input_delay {*}$port_clock -min 0 $desc_inputs
+set_output_delay {*}$port_clock -max [port_budget 450] [get_ports desc_ready]
+set_output_delay {*}$port_clock -min 0 [get_ports desc_ready]
 
 # join streams
 set join_inputs [get_ports join*_ready]
 set join_outputs [get_ports {join*_valid join*_data*}]
-set_input_delay {*}$core_clock -max 400 $join_inputs
-set_input_delay {*}$core_clock -min 0 $join_inputs
-set_output_delay {*}$core_clock -max 400 $join_outputs
-set_output_delay {*}$core_clock -min 0 $join_outputs
+set_input_delay {*}$port_clock -max [port_budget 400] $join_inputs
+set_input_delay {*}$port_clock -min 0 $join_inputs
+set_output_delay {*}$port_clock -max [port_budget 400] $join_outputs
+set_output_delay {*}$port_clock -min 0 $join_outputs
 
 # AXI4-Lite slave and interrupt
 # In test mode the lite clock multiplexer carries shift_top, so the register port counts

@@ -47,6 +47,11 @@ if {[info exists ::env(SPEF_FILE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+
+# mbist_en is a constant of each mode, so the lane's constraints hold it. The model keeps
+# its arcs all the same: without them the top never timed the path from its BIST mode
+# register into the pin, which flat timing read at -35.3 ps at SS (run r11).
+unset_case_analysis [get_ports mbist_en]
 write_sdc $output_dir/views_$corner.sdc
 set handle [open $output_dir/views_$corner.sdc]
 if {[string match *set_driving_cell* [read $handle]]} {
@@ -74,3 +79,35 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 write_timing_model -library_name ${block_name}_$corner $output_dir/${block_name}_$corner.lib
+
+# The model gives its pins no slew limit, so the top's repair and checks passed 902 ps at
+# lane 0's mbist_en (run r11). Every pin takes the kit's default limit of the corner,
+# which every cell behind the pins has. The timer reads a macro's limits from its pins,
+# not from the library's default.
+set limit ""
+foreach lib $::env(LIB_FILES_$corner) {
+  set handle [open "|zcat -f $lib"]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> limit]} {
+      break
+    }
+  }
+  catch {close $handle}
+  if {$limit ne ""} {
+    break
+  }
+}
+if {$limit eq ""} {
+  error "no default_max_transition in the libraries of corner $corner"
+}
+set path $output_dir/${block_name}_$corner.lib
+set handle [open $path]
+set text [read $handle]
+close $handle
+set pins [regsub -all {\n(\s*)direction : (input|output);\n} $text "&\\1max_transition : $limit;\n" text]
+if {$pins == 0} {
+  error "no pin directions in $path"
+}
+set handle [open $path w]
+puts -nonewline $handle $text
+close $handle

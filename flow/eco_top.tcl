@@ -64,4 +64,5 @@ proc read_db {args} {
   flow_read_db {*}$args
   swap_memory_edge_obstructions
 }
+source $::env(FLOW_DIR)/eco_top_repair.tcl
 source $::env(FLOW_DIR)/eco.tcl

@@ -44,4 +44,5 @@ proc set_dont_use {args} {
   set_clock_uncertainty -hold $uncertainty [all_clocks]
   puts "hold uncertainty of every clock: $uncertainty ps"
 }
+source $::env(FLOW_DIR)/eco_top_repair.tcl
 source $::env(FLOW_DIR)/eco.tcl

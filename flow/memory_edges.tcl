@@ -1,4 +1,4 @@
-# Metal2 obstructions along the memories' long edges, for the top's route and ECO stages.
+# Metal2 obstructions along the memories' long edges, for the top's route stage.
 #
 # In run r9 the detailed router left 2 markers and no fewer, in the route stage and again
 # in 64 iterations of the ECO's reroute: Metal2 spacing, 13 nm between a wire's end and the
@@ -6,8 +6,8 @@
 # Each memory of the top gets a routing obstruction on Metal2, 50 nm wide, along both of
 # its long edges, so that no Metal2 wire or via enclosure ends in the gap. The memories'
 # pins are on Metal4 and the placement keeps cells about a micron from their edges, so no
-# pin loses its access. The obstructions stay in the database; the GDS stream draws no
-# blockages.
+# pin loses its access. The ECO stage swaps them for Metal3 ones (flow/eco_top.tcl). The
+# GDS stream draws no blockages.
 
 proc obstruct_memory_edges {layer_name width_um} {
   set block [ord::get_db_block]

@@ -196,6 +196,7 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
   # Then the top's port registers, on the tree as the lanes leave it
   balance_port_registers $buffer_cell $step_ps [file rootname $file]_ports.txt
   lift_input_registers 40 60 [file rootname $file]_lift.txt
+  lift_late_port_registers 60 [file rootname $file]_late.txt
 }
 
 # The top's lite registers are few and spread over the die, so a far sink's buffer beside
@@ -478,6 +479,39 @@ proc balance_port_registers {buffer_cell step_ps file} {
   close $handle
 }
 
+# A group of registers on one leaf moves to a buffer of the leaf's own size, driven from
+# the net two levels up and placed at the registers' centre, so that it is clocked about
+# one buffer's delay earlier.
+proc lift_registers {net pins name} {
+  set block [ord::get_db_block]
+  set ancestors [clock_ancestors $net]
+  if {[llength $ancestors] < 3} {
+    return 0
+  }
+  set leaf_driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {round($x / [llength $pins])}]
+  set y [expr {round($y / [llength $pins])}]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  place_buffer [$leaf_driver getMaster] $name $x $y [lindex $ancestors 2] $output
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return 1
+}
+
 # Input port registers: the input budgets' -min of 0 counts from the registers' mean
 # clock arrival, and at FF with 5% OCV the mean register's early arrival against a port
 # register's late one asks about 60 ps of delay between each input and its register,
@@ -515,32 +549,9 @@ proc lift_input_registers {limit_ps min_slack_ps file} {
     set lifted {}
     dict for {leaf pins} $leaves {
       set net [$block findNet $leaf]
-      set ancestors [clock_ancestors $net]
-      if {[llength $ancestors] < 3} {
-        continue
+      if {[lift_registers $net $pins lift_[expr {$count + 1}]]} {
+        lappend lifted [list [incr count] $net $pins]
       }
-      set leaf_driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
-      }
-      set x 0
-      set y 0
-      foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-      }
-      set x [expr {round($x / [llength $pins])}]
-      set y [expr {round($y / [llength $pins])}]
-      set output [odb::dbNet_create $block lift_[incr count]_net]
-      $output setSigType CLOCK
-      place_buffer [$leaf_driver getMaster] lift_$count $x $y [lindex $ancestors 2] $output
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      lappend lifted [list $count $net $pins]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -580,6 +591,51 @@ proc lift_input_registers {limit_ps min_slack_ps file} {
     set offsets [lmap pin [group_register_pins $ports] {expr {[pin_arrival $pin] - $mean}}]
     puts $handle [format "%s port registers against all registers' mean (%.1f ps): from %+.1f to %+.1f" \
       $clock $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  close $handle
+}
+
+# The lifted input registers take the port registers' mean about 40 ps before the tree's
+# own leaves, so that port registers left on those leaves, most of them output registers,
+# lay up to 37 ps after it at the tree stage and 58 ps at SS once routed (run r11, limit
+# 50). Each port register more than its clock's tolerance after the port registers' mean
+# moves one level up as well, if its setup slack allows it.
+proc lift_late_port_registers {min_slack_ps file} {
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  set count 0
+  foreach {clock tolerance_ps ports} [port_groups] {
+    sta::worst_slack_cmd max
+    set pins [group_register_pins $ports]
+    set mean [mean_arrival $pins]
+    set leaves {}
+    foreach pin $pins {
+      set offset [expr {[pin_arrival $pin] - $mean}]
+      if {$offset <= $tolerance_ps} {
+        continue
+      }
+      set d [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
+      set path [lindex [find_timing_paths -to $d -path_delay max] 0]
+      if {$path ne "" && [get_property $path slack] < 1e-12 * $min_slack_ps} {
+        puts $handle [format "%s: %s at %+.1f ps stays, setup slack %.1f ps" $clock [get_full_name $pin] \
+          $offset [expr {1e12 * [get_property $path slack]}]]
+        continue
+      }
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {leaf late} $leaves {
+      if {[lift_registers [$block findNet $leaf] $late late_lift_[expr {$count + 1}]]} {
+        incr count
+        puts $handle [format "%s: %d registers of %s lifted" $clock [llength $late] $leaf]
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_arrival $pins]
+    set offsets [lmap pin $pins {expr {[pin_arrival $pin] - $mean}}]
+    puts $handle [format "%s: %d port registers against their mean (%.1f ps): from %+.1f to %+.1f" \
+      $clock [llength $pins] $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
   close $handle
 }

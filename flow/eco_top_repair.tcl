@@ -1,0 +1,29 @@
+# Wire estimates for the nets that the top's ECO repair makes
+#
+# flow/eco.tcl repairs on the extracted parasitics, which only the nets of the routed
+# database have. A net that repair_design makes had none (EST-0027), so its wire counted
+# as nothing: in run r11 both rounds drove the far ends of 150 um wires down the channel
+# beside lane 0 with BUFx2 cells, and sign-off read up to 0.516 ns of slew there against
+# 0.32. Every net is estimated from placement first, and the extracted parasitics are read
+# again over the estimates, so that only the nets that an edit changes keep estimates.
+# Over 400 routed nets of the top longer than 60 um (run r11), the extracted wire was 1.22
+# times the placement estimate at the median and 1.53 times at the 90th percentile, so the
+# estimates take 1.5 times the platform's signal wire capacitance.
+
+set eco_wire_capacitance_scale 1.5
+
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  # The estimator keeps ohm and farad per metre; set_wire_rc takes the libraries' kohm and
+  # fF per micron.
+  set scene [sta::cmd_scene]
+  set resistance [expr {[est::wire_signal_resistance $scene] / 1e9}]
+  set capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9 * $::eco_wire_capacitance_scale}]
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  puts [format "new nets estimated at %.4f kohm and %.4f fF a micron" $resistance $capacitance]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+  flow_repair_design {*}$args
+}
