@@ -5,15 +5,23 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan and the
 requirements alone. Each row gives the failing case that was shown, its
 severity, the fix now in the specification (or the reason for none), and the
-bench run, script or sign-off run that covers it. Bench runs are named by
-their ``+test`` argument.
+test or run that covers it.
+
+Bench runs are named by their ``+test`` argument. Sign-off's ``bench`` check
+runs all twelve of them on the RTL at both levels, in CI and in every whole
+run, and its ``gatesim`` check runs them again on the synthesized netlist
+from three random starts and from all ones. The netlist simulations
+(``make netsim-scan``, ``netsim-bist``, ``netsim-reset``) run on the final
+netlists of both levels, and each has a negative run that must fail. Run
+records are in ``runs/``, and the figures quoted are from runs r10 (lane) and
+r11 (top).
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 6 30 8 26 30
 
    * - Id
      - Failing case
@@ -28,7 +36,10 @@ First review
      - A tree node pops both child heads when they are equal and ORs their
        masks, so every group reaches the root in four levels. Positions come
        from per-leaf counters in the group stage.
-     - ``edges`` (16 equal leaves, port latency against the interface bound)
+     - ``edges``: every group of all 16 leaves is timed from its last R beat
+       to the port against the interface's bound of 24 cycles, and the run
+       fails if none is timed. The lane's own bound of 11 cycles from a
+       prefetch read is not asserted yet (see Checks being added).
    * - O2
      - A ``join_ready`` first captured in a flop learns of an acceptance a
        cycle late and repeats the beat, or halves the rate (2,000 against
@@ -37,14 +48,17 @@ First review
      - serious
      - ``join_ready`` drives the two-entry output buffer's enables directly.
        Requests and refill beats use credits.
-     - ``backpressure`` (ready toggling every cycle, beat by beat against the
-       model, AXI reads block by block)
+     - ``backpressure``: ready toggling every cycle, then random and in
+       bursts, every beat checked against the model and the AXI reads block
+       by block. ``workload`` measures 3,977 elements per 1,000 cycles
+       (sign-off goal ``bench_elements_per_kcycle``, at least 3,960).
    * - O3
      - A fiber of length 0 at ``base[4:2]`` = 3 gave one block, so an empty
        fiber was read.
      - minor
      - A fiber of length 0 spans no block.
-     - ``edges`` (read set against the model)
+     - ``edges``: empty fibers at unaligned bases, the read set checked
+       against the model, and the run fails without an empty fiber.
    * - L1
      - A free-running phase counter could start a shift with lane 1's pulse,
        losing lane 1's last captured bit. The scan enable had 1 ns to settle
@@ -54,16 +68,26 @@ First review
        starts with ``shift_top`` after eight idle cycles and ends after a
        whole frame, ``scan_frame`` marks the phase, and ``test_mode`` selects
        the lite clock multiplexer.
-     - ``shift`` (frame timing at the ports); scan shift simulation of the
-       final netlists from each of the five phases, with the scan chains
+     - ``shift``: three shifts with ``scan_en`` changed at three points of a
+       ``clk`` cycle, each frame and pulse checked against the interface's
+       edges. ``make netsim-scan``: two shifts through all 128 chains of the
+       final netlists, with the frames, every group's pulses and the capture
+       pulse checked. No run starts from another phase, because the counter
+       is cleared outside test mode and in reset and always starts at
+       ``shift_top``.
    * - L2
      - Zeros shifted through a scanned reset synchronizer reset the phase
        counter mid-shift, and at power-up in test mode the counter stayed X.
      - serious
      - Synchronizers and the phase counter are not scanned and run on
        ungated clocks; the reset pins bypass the synchronizers in test mode.
-     - four-state reset simulation in test mode and scan shift simulation
-       from a random start, with the scan chains
+     - The scan stage's report (``reports/scan.txt``, ``make scan-top``)
+       lists the 6 synchronizer stages and 20 sequencer registers kept out of
+       the chains. ``make netsim-scan`` resets through the pins in test mode
+       and shifts every chain. ``gatesim`` runs ``shift`` from random starts
+       and all ones. Not covered: the four-state reset run
+       (``make netsim-reset``) holds ``test_mode`` low, so no run shows the
+       counter leaving X after a power-up in test mode.
    * - L3
      - A job where lanes 2 and 3 had no active fiber and one where lane 2's
        intersection was empty gave identical streams. SLVERR data was merged
@@ -72,50 +96,63 @@ First review
      - Header and terminator carry the op, the active mask and the error
        flags. An error response ends its fiber before that block and sets a
        sticky status bit that can raise ``irq``.
-     - ``edges`` (idle lane against empty intersection), ``errors``
+     - ``edges`` (fails without an idle lane and an empty intersection),
+       ``intersect``, and ``errors`` (fails without a SLVERR and a DECERR
+       block; error register and ``irq`` checked).
    * - L4
      - Through the synchronizer, ``m_axi_arvalid`` stayed high for up to
        three cycles after ``rst_n`` fell.
      - minor
      - Handshake outputs are forced low by the raw reset pin of their domain,
        on a path with its own bound.
-     - ``reset_core``, ``reset_lite`` (outputs checked in the first cycle of
-       reset)
+     - ``reset_core`` and ``reset_lite`` reset in mid-traffic and check every
+       handshake output before the next edge. ``make netsim-reset`` checks
+       them in every reset cycle on the final netlists and the RTL, and
+       fails on ``make netsim-reset-bad``. Sign-off ``slack`` times the bound
+       (``rst_n`` to ``m_axi_arvalid``, +76.6 ps at SS in run r11).
    * - L5
      - A descriptor accepted during BIST wrote the memory under test.
      - minor
      - ``desc_ready``, ``m_axi_arvalid`` and ``joinK_valid`` are low while
        ``mbist_en`` is high, and BIST is left only through a core reset.
-     - ``bist``
+     - ``bist`` (traffic offered during BIST, then functional operation after
+       a core reset). ``make netsim-bist`` checks the ports idle on the final
+       netlists.
    * - L6
      - A group clock gate with its enable tied high passes no edge in the
        timer, so its registers went untimed.
      - minor
      - The group gates' enables come from registers.
-     - early sign-off runs at both levels in every mode (no unclocked register)
+     - Sign-off ``constrained`` (no register clock pin without a clock, no
+       unconstrained endpoint) and ``clocks`` (the tree in each mode) at
+       both levels in every whole run, and the early runs in CI.
    * - L7
      - A fiber at 0xFFFF_FFFF_FFFC with two coordinates wrapped its second
        block to address 0.
      - minor
      - Such a fiber is flagged as a range error and treated as empty.
-     - ``edges`` (no read, flag in header and terminator)
+     - ``edges`` (fails without a range-error fiber; no read, flag in header
+       and terminator).
    * - L8
      - ``scan_en`` had no port budget.
      - minor
      - None as proposed. ``scan_en`` is asynchronous and synchronized inside,
        so it carries a bound and a listed crossing instead of the 2 ns budget
        of the scan data ports.
-     - sign-off ``constrained`` and ``crossings``
+     - Sign-off ``constrained`` and ``crossings`` (the synchronizer on
+       ``scan_en`` listed), ``exceptions`` (every exception with a reason).
    * - B1
      - The offset bump grids put same-rail bumps 35 um apart, twice what a
        50 um array holds, and some pads hung off the die.
      - serious
-     - A 50 um checkerboard centred on the die with whole pads only, 12 per
-       rail on the first outline; 2.4% at peak split 2.0% top and 0.4% lane;
-       wide M8 and M9 straps.
-     - power grid of the top with the bump sites; IR runs of both cases at
-       both levels and the script that adds the two levels' drops, with the
-       first full pass
+     - A 50 um checkerboard centred on the die with whole pads only (27
+       bumps on the final outline, 14 VDD and 13 VSS); 2.4% at peak split
+       2.0% top and 0.4% lane; wide M8 and M9 straps.
+     - ``flow/bumps.py`` writes the bump points into
+       ``signoff/sju_bumps.toml``. Sign-off ``ir`` in both cases at both
+       levels (runs r10 and r11), and ``make targets`` adds the levels'
+       drops (``ir_drop_sum_union`` 1.768%, ``ir_drop_sum_shift`` 0.949%),
+       which ``make targets-bad`` shows failing at 2.75%.
    * - B3
      - The locked cell ceiling is twice the planned sizes, so a lane of
        78,000 cells would pass the size check.
@@ -124,9 +161,13 @@ First review
        by half, so the ceiling guards only against gross error. Cells are
        reported against the planned 26,000 and 16,000, and ``LEAF_DEPTH``
        brings the lane nearest its size. Utilization is measured by the
-       project's own floorplan check, because sign-off's figure counts the
-       bounding box.
-     - synthesis cell report; floorplan check
+       project's own scripts, because sign-off's figure counts the bounding
+       box.
+     - Sign-off ``size`` against the ceiling. The cells against the plan are
+       only reported (synthesis unit report, the README's targets table),
+       with no check. ``make targets`` holds the lane's utilization
+       (``lane_utilization``, 53.8%) and ``scripts/check_floorplan.py`` the
+       placed lane's in CI.
    * - B4
      - About 1,200 top macro inputs need 50 ps of hold at every corner. At
        five buffers each that is some 19% of the top's cell area against the
@@ -134,8 +175,10 @@ First review
      - serious
      - The macros' clock pins join the register tree after it is built and
        are aimed about 40 ps ahead of the registers that drive them.
-     - hold-buffer area script at both levels after the tree and after
-       routing, with the first full pass
+     - The tree stage's ``reports/cts_macro_clocks.txt`` gives each lead.
+       ``make targets`` measures the hold buffers on the final databases
+       (``hold_buffers_sju_lane`` 4.48%, ``hold_buffers_sju`` 7.75%) and fails
+       on ``make targets-bad``. Run r9 measured them at global route.
    * - B5
      - Two return-buffer memories (93.6 um) and an upright descriptor memory
        (84 um) in one stack exceeded the 152 um die, and 130 + 12 + 12 um of
@@ -143,14 +186,16 @@ First review
      - minor
      - The first outline is 390 by 156 um, and the descriptor memory stands
        beside the return-buffer stack rather than above it (see S4).
-     - floorplan check in CI
+     - ``make targets`` (``outline``, ``top_channels``) on the final top,
+       which fails on ``make targets-bad``. ``scripts/check_floorplan.py``
+       checks the placed lane in CI (see S4).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 6 30 8 26 30
 
    * - Id
      - Failing case
@@ -165,7 +210,8 @@ Second review
      - serious
      - Each lane starts every job with a header beat that carries the op,
        the active mask, the range-error flag and the job slot.
-     - every bench run (streams compared with the model, headers included)
+     - Every bench run, whose streams are compared with the model's beat by
+       beat, headers included.
    * - S2
      - Capture was undefined. Staggered capture pulses let a lane register
        capture a value the top had captured 1 ns earlier, and free 1 GHz
@@ -174,8 +220,11 @@ Second review
      - Capture is exactly one common ``clk`` pulse to all five groups, eight
        idle cycles after the last frame, once per low period of the
        synchronized scan enable.
-     - ``shift`` (frames and return to functional operation); the load,
-       capture and unload simulation comes with the scan chains
+     - ``shift`` (frames and return to functional operation). ``make
+       netsim-scan`` checks that exactly one capture pulse reaches every
+       group, nine ``clk`` edges after the last ``shift_lane3`` pulse, and
+       that the chains unload changed data, but compares no captured value
+       with a model (see Checks being added).
    * - S3
      - After a read error ended a fiber, its remaining beats arrived after
        the next job had set up the same leaf, and were merged into it.
@@ -184,7 +233,7 @@ Second review
        every block it requested has returned. The next setup and the reuse
        of the descriptor slot wait for it.
      - ``errors`` (delayed beats after an error, followed at once by a job on
-       the same leaf)
+       the same leaf; fails if no delayed block was read).
    * - S4
      - The descriptor memory was turned by 90 degrees, which a FinFET
        memory cannot be, and its M4 supply bars then ran parallel to the M5
@@ -192,11 +241,47 @@ Second review
      - serious
      - Every memory is placed R0, R180, MX or MY. The descriptor memory
        stands upright beside the return-buffer stack.
-     - floorplan check in CI (orientations)
+     - ``scripts/check_floorplan.py`` (``macro_orientation``) on the placed
+       lane in CI, which fails on an R90 memory in
+       ``tests/cases/floorplan_bad_lane.def``. CI does not run it on the top.
+       Run by hand on the placed top of runs r10 and r11 it passes all 17 of
+       its checks, orientations included.
    * - S5
      - With ``LEAF_DEPTH`` 2, one leaf supplies a coordinate only every three
        cycles, so a lane whose leaves hold consecutive runs reaches 0.67
        coordinates a cycle.
      - serious
      - ``LEAF_DEPTH`` is 4 or 5 only.
-     - ``leafrun`` (each leaf's run from prefetched blocks, one beat a cycle)
+     - ``leafrun`` (each leaf's run from prefetched blocks, one beat a cycle).
+
+Checks being added
+------------------
+
+.. important::
+
+   These checks are being written and have not run on any build yet. Until
+   they land, the findings that they back are covered only as the tables
+   above say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Check
+     - Backs
+     - What it adds
+   * - 11-cycle bound (``make latency-bad``, bench assertion)
+     - O1, B2
+     - An assertion of the lane's own bound from a prefetch read to the
+       lane's output, and a negative run that must fail.
+   * - Lane static pins change only in reset (``make static-pins-bad``,
+       bench assertion)
+     - the lane constraints' case analysis on ``mbist_en``
+     - The proof that flat timing's setup miss into lane 0's ``mbist_en``
+       (-35.3 ps at SS in run r11) is on a static path, and a negative run
+       that must fail.
+   * - Capture compare in the netlist scan simulation (``make
+       netsim-scan-bad``)
+     - S2, L1
+     - Each captured value compared with the value that the loaded pattern
+       gives, and a negative run that must fail.

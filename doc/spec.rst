@@ -16,8 +16,9 @@ the union and intersection stream operations of the SparseCore paper (section
 The unit is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top level
 ``sju`` with four instances (``u_lane0`` to ``u_lane3``) of the hardened
 partition ``sju_lane``. Ports, formats, registers and the outcome of every
-contention are specified in the Linden-SJU interface document. This document
-covers the structure, the floorplan, the clocking and the budgets.
+contention are specified in the Linden-SJU interface document, and what the
+accelerator's integration needs is in the Linden-SJU integration notes. This
+document covers the structure, the floorplan, the clocking and the budgets.
 
 Data flow
 ---------
@@ -119,7 +120,10 @@ Units and sizes
      - 1,500
 
 A lane is planned at 26,000 cells with ``LEAF_DEPTH`` 4 and the top at 16,000
-cells of its own, about 120,000 placed cells in all.
+cells of its own, about 120,000 placed cells in all. As built, a lane has
+25,637 logic cells after synthesis and 32,694 placed cells (run r10), and
+the top 13,058 and 20,358 of its own (run r11), 115,606 placed cells at both
+levels.
 
 .. list-table:: Cells at synthesis, ``LEAF_DEPTH`` 4, before scan
    :header-rows: 1
@@ -168,10 +172,10 @@ cells of its own, about 120,000 placed cells in all.
 Without clock gates the lane came out 48% over its plan, mostly enabled
 flip-flops: ASAP7 has no 2:1 multiplexer cell, so each register with an
 enable and no clock gate costs about three cells. Synthesis now infers a
-clock gate for every enable shared by eight or more flip-flops (70 gates over
-4,255 of the lane's 6,601 flip-flops, 47 gates over 2,188 of the top's
-3,341), which brings the lane to 9% over its plan at the smallest allowed
-depth, so ``LEAF_DEPTH`` stays at 4. Registers whose synchronous reset
+clock gate for every enable shared by eight or more flip-flops (run r2: 70
+gates over 4,255 of the lane's 6,601 flip-flops, 47 gates over 2,188 of the
+top's 3,341), which brings the lane to 9% over its plan at the smallest
+allowed depth, so ``LEAF_DEPTH`` stays at 4. Registers whose synchronous reset
 overrides their enable are not gated by the synthesis tool and keep their
 multiplexers.
 
@@ -311,67 +315,156 @@ final databases by ``scripts/chain_doc.py``.
 Clock trees
 -----------
 
-Each level's tree is built on the stitched database in LVT buffers, on M4 to
-M6 in a lane and M4 to M7 at the top. From the tree on, the flow loads the
-slow and the fast corner together, so hold is repaired where sign-off judges
-it. Three steps are added around the tree builder.
+Each level's tree is built on the stitched database by ``flow/cts.tcl`` in
+LVT buffers (BUFx4, BUFx8 and BUFx12, a BUFx12 at the root), on M4 to M6 in a
+lane and M4 to M7 at the top, with sinks clustered in groups of up to 20
+within 30 um. From the tree on, the flow loads the slow and the fast corner
+together, so hold is repaired where sign-off judges it. Left to itself, the
+tree builder would give the memories and the lanes the wrong latency, so the
+stage takes their clock pins off before it builds the register tree and
+joins them afterwards. The figures below are from the tree stage at SS on
+placement parasitics unless they name sign-off.
+
+Lane
+~~~~
+
+The lane's tree is one register tree with two additions.
 
 Macro clock pins are taken off their nets before the tree is built, because
-the builder would give them a tree of their own. Afterwards each macro gets a
-buffer beside its clock pins, fed from a tree net that brings the pins about
-40 ps ahead of the registers on the same source. Only nets with a pin within
-80 um of the macro are used, and a net that is too early gets a short chain of
-delay buffers. The macros' typical-only views ask 50 ps of hold on every input,
-and the lead covers most of it without hold buffers. In run r4 a macro's
-buffer hung on a net whose driver was 200 um away, and after routing that wire
-alone took 0.5 ns, which is why the reach is now bounded.
+the builder would give them a tree of their own. Afterwards each memory gets
+a buffer beside its clock pins, fed from a tree net that brings the pins
+about 40 ps ahead of the registers on the same source. Only nets with a pin
+within 80 um of the memory are used, and a net that is too early gets a short
+chain of delay buffers. The memories' typical-only views ask 50 ps of hold on
+every input, and the lead covers most of it without hold buffers (see
+Budgets). In run r4 a memory's buffer hung on a net whose driver was 200 um
+away, and after routing that wire alone took 0.5 ns, which is why the reach
+is now bounded.
 
-A register that the builder clusters far from its leaf buffer gets a buffer of
-its own beside the leaf's driver when it is more than 50 um away. In run r5 one
-such register in the lane saw 74 ps of clock slew at TT, where 60 ps is the
-limit.
+A register that the builder clusters more than 50 um from its leaf buffer
+gets a buffer of its own beside the leaf's driver. In run r5 one such
+register saw 74 ps of clock slew at TT, where 60 ps is the limit.
 
-At the top, the lane clock pins and the four lane group gates are taken off as
-well. The builder pads every branch to the deepest one, and it would give an
-empty lane gate the top's whole latency in delay buffers. After the tree each
-lane gate returns to its clock net, and each lane pin is driven through two
-buffers, one beside its gate and one beside the pin. A lane's registers then
-arrive at the pin's arrival plus the mean register latency of the lane's slow
-timing view. The four lanes are first delayed to the latest of them, and then
-delay buffers go into whichever side is earlier, the lanes or the top group,
-until the lanes lie within 20 ps of each other and their middle within 10 ps
-of the top's registers.
+In run r10 the four memory clock pins stand 51.7 to 54.1 ps ahead of their
+registers, and the lane's final timing views give a mean register latency of
+312.4 ps at SS, 236.0 ps at TT and 191.6 ps at FF. Sign-off reads 43.6 ps of
+clock slew at TT and keeps every port register within 42.9 ps of its clock's
+mean at SS, against limits of 60 and 50 ps.
 
-``lite_clk`` has a tree of its own from its port, and in run r7 it reached
-the lite registers about 370 ps before ``clk`` reached the top's at SS. The two
-are timed together, so every path from a lite register into the core, scan
-hops included, needed that much hold, which the tree stage's repair could not
-give (277 ps left in a first try of run r8). Before the lanes are balanced,
-the lite port's net gets delay buffers until the lite port registers' mean
-arrival lies within 10 ps of clk's.
+Top
+~~~
 
-Then the top's own registers are set against the lanes' result. At the top a
-far register's buffer beside the leaf driver still left up to 115 um of wire,
-and ``u_regs.irq`` saw 220 ps of clock slew at TT in run r7. Each far
-register now gets repeaters every 50 um and a buffer beside it, fed from its
-leaf net or, where that chain ends more than 20 ps after the mean of the
-registers behind the same gate, from a net higher up the tree. Sign-off holds
-each clock's port registers within 5% of the period of their mean. The
-ungated test-controller registers, among them ``scan_frame``'s, stayed beside
-the root when the lanes' balance delayed the top group, 101 ps before the mean
-at SS in run r7. Every leaf whose port registers lie more than half that
-limit early gets delay buffers ahead of its registers, about two thirds of
-the gap in each round. The registers that the clk port clocks through
-buffers alone (the test controller's synchronizers, phase counter and
-``scan_frame``) move together at their common root: in run r8 only
-``scan_frame``'s leaf was delayed, and the phase counter's two halves then
-missed hold in shift by up to 144 ps, on paths that the flow does not time.
+The top has two clock ports. ``clk`` feeds the five group clock gates and
+the test controller's ungated registers, and ``lite_clk`` reaches the
+register domain through the lite clock multiplexer, which carries
+``shift_top`` instead in test mode. The lanes are clocked from their group gates
+through their own trees, so the top must bring their registers, its own and
+its lite registers to one time. ``flow/top_clocks.tcl`` did this in run r11
+(tree stage of commit 701adf6) in the following steps.
 
-The lite clock multiplexer's test input is handled like a macro pin. The
-builder padded it with 24 delay buffers in run r4, which put the lite registers
-0.6 ns behind the others in shift. It is now joined after the tree, ahead of
-the top's registers by the latency from the multiplexer to the registers that
-it clocks.
+#. The memories' clock pins, the multiplexer's test input and the four
+   lanes' clock pins with their group gates are taken off their nets, and
+   the register tree is built without them. The builder pads every branch to
+   the deepest one, and it would give an empty lane gate the top's whole
+   latency in delay buffers. In run r4 it padded the multiplexer's test input
+   with 24 delay buffers, which put the lite registers 0.6 ns behind the
+   others in shift.
+#. The memories rejoin about 40 ps ahead of their registers, as in the lane
+   (32.7 to 44.8 ps in run r11). The multiplexer's test input rejoins ahead
+   of the top's registers by the latency from the multiplexer to the
+   registers that it clocks (251.4 ps).
+#. Each lane gate returns to its clock net, and each lane pin is driven
+   through a buffer beside its gate, repeaters every 50 um, and a buffer
+   beside the pin. With single buffers on these wires, 472 lane inputs
+   missed hold by up to 67 ps after global routing in run r7.
+#. Each far register gets a chain of its own: repeaters every 50 um and a
+   buffer beside it, fed from its leaf net or, where that chain ends more than
+   20 ps after the mean of the registers behind the same gate, from a net
+   higher up. In run r7 ``u_regs.irq`` saw 220 ps of clock slew at TT behind
+   a buffer that still drove 115 um of wire.
+#. ``lite_clk``'s port net gets delay buffers until the lite port registers'
+   mean arrival lies within 10 ps of ``clk``'s. The two are timed together,
+   and in run r7 the lite registers were clocked about 370 ps before the
+   top's others, so every path from them into the core needed that much
+   hold. In run r11 this took 12 buffers, from 428.0 to 685.9 ps against
+   673.7 ps.
+#. The lanes are balanced. A lane's registers arrive at its pin's arrival
+   plus the lane's mean register latency (312.4 ps at SS). The four lanes
+   are first delayed to the latest of them, and then delay buffers go into
+   whichever side is earlier, the lanes or the top's group clock, in steps
+   of 20 ps, until the lanes lie within 20 ps of each other and their middle
+   within 10 ps of the top's registers.
+#. ``lite_clk`` is balanced to ``clk`` a second time, because the lanes'
+   balance moves the top's group clock and with it ``clk``'s registers.
+#. Port registers are set leaf by leaf. Sign-off holds each clock's port
+   registers within 5% of its period of their mean (50 ps for ``clk``, 100 ps
+   for ``lite_clk``). A leaf whose port registers lie more than half of that
+   before the mean gets delay buffers ahead of its registers only, since a
+   buffer at the root of a net higher in the tree would move other leaves as
+   well. The registers that the ``clk`` port clocks through buffers alone
+   (the test controller's synchronizers, phase counter and ``scan_frame``)
+   move together at their common root. In run r8 only ``scan_frame``'s leaf
+   was delayed, and the phase counter's two halves then missed hold in shift
+   by up to 144 ps.
+#. Registers that only capture inputs, and have at least 60 ps of setup
+   slack, move to a buffer one level up the tree, placed at the centre of
+   their registers. They are then clocked about one buffer's delay before
+   the mean, which gives the input paths their hold without buffers. A group
+   that would land more than 40 ps before the mean stays where it was. In
+   run r8, 2,519 of the top's 3,113 hold buffers traced back to an input
+   port. With the lifted group's buffer beside the leaf's parent instead of
+   at its registers, 49 of them read up to 96 ps of clock slew at TT in run
+   r10.
+#. Setup and hold are repaired at both corners.
+
+.. list-table:: The top's tree in run r11
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - lite clock, first balance
+     - ``clk`` port registers 673.7 ps, ``lite_clk`` port registers from 428.0
+       to 685.9 ps (12 buffers)
+   * - lanes, round 0
+     - top registers 666.8 ps, lanes +42.5, -5.2, -106.9, -39.4 ps
+   * - lanes, round 6
+     - top registers 786.2 ps, lanes -10.3, -6.2, -1.9, -14.3 ps
+   * - lite clock, second balance
+     - ``clk`` port registers 796.2 ps, ``lite_clk`` port registers from
+       685.9 to 790.6 ps (4 buffers)
+   * - port registers by leaf
+     - ``clk`` leaves from -117.9..+12.1 to -11.5..+8.9 ps of the mean in
+       three rounds (5 buffers)
+   * - input registers
+     - ``clk`` 330 lifted from 26 leaves (2 kept), ``lite_clk`` 37 from 8
+   * - after the lift
+     - ``clk`` port registers -40.9 to +37.3 ps of all registers' mean
+       (790.3 ps), ``lite_clk`` -24.4 to +18.6 ps
+   * - sign-off, extracted
+     - ``clk`` port registers' mean 709.2 ps at SS, worst 57.6 ps after it
+       (limit 50, a miss); ``lite_clk`` 714.8 ps, worst 22.8 ps; clock slew
+       40.9 ps at TT
+
+The lanes' balance overshoots, because a delay buffer at a lane's clock root
+gives about 28 ps against the 20 ps that the step assumes. So the lanes climb
+to the latest, the top's group clock then follows in single steps, and the
+top's registers end about 120 ps later than the tree first built them. The
+balance works on placement estimates, and the lift moves the mean that the
+port registers are held to, so ``u_axi_read.read_pointer[1]``, which the tree
+stage put 37.3 ps after the mean, ends 57.6 ps after it at sign-off.
+
+Shift clocks and capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five group clock gates are the roots of the group trees, so the shift
+clocks use the same trees as ``clk`` in functional operation, and the
+balance above also sets their edges 1 ns apart. Each shift pulse is one high
+phase of ``clk`` (0.5 ns) every 5 ns. A chain crossing from a later group to
+an earlier one is a hold check against the 1 ns offset, to which the lockup
+latch adds half a shift pulse. In flat timing of run r11 the worst hold on a
+path across a lane's boundary in shift at FF is +21.7 ps. The capture
+pulse passes all five gates in the same ``clk`` cycle, so capture paths are
+the functional paths and are timed in the functional mode.
 
 Memory BIST
 -----------
@@ -412,44 +505,136 @@ because its fins and gates would then run across their permitted directions.
 Floorplan
 ---------
 
-The die is a 2.5:1 rectangle. It was first sized at 390 by 156 um for lanes
-of 65 by 130 um. With clock gates a lane has about 4,500 um2 of cells after
-scan replacement, 12% over the plan (see Units and sizes). The clock tree,
-timing repair and hold buffers add about a tenth to that (run r3), and the
-54% utilization target is the finished lane's, so each lane was 73.9 by
-145.8 um and the die 423.9 by 169.6 um in run r4. Mapping the register arrays
-at synthesis (run r7, see RTL freeze) added about 1% of cell area, and the
-lane grew by one placement step each way to 74.3 by 146.3 um, the die to
-425.3 by 170.1 um. This outline is fixed.
+The die is a 2.5:1 rectangle of 425.25 by 170.10 um, fixed since run r7. The
+four lanes stand in a row along the south edge, lanes 0 and 1 west of a
+central memory column and lanes 2 and 3 east of it, all unmirrored (R0).
+Every wide interface leaves through the south edge, and the clocks, resets,
+test pins and scan chains through the north edge. ``flow/floorplan_top.py``
+and ``flow/floorplan_lane.py`` place everything by query, and
+``scripts/check_floorplan.py`` holds the placed lane to the rules below in
+CI. The integration notes give each pin group's position, and
+``runs/img/sju_routed_r11.png`` shows the routed top of run r11.
 
-The four lanes stand in a row along the south edge, lanes 0 and 1 west of a
-central column and lanes 2 and 3 east of it, unmirrored. Each lane has its
-wide ports (``join_``, ``rf_``) on its south edge and its narrow ones on its
-north edge. A south channel of 11.9 um runs between the lanes and the die
-edge, and a north channel of 11.9 um carries job setup, requests, BIST and
-scan to the column. The gaps between lanes, and between lanes and the column,
-are 4.3 to 7.9 um. The height adds up to 146.3 + 2 x 11.9 = 170.1 um.
+Outline
+~~~~~~~
 
-The central column is 116.6 um wide. The AXI R and AR registers sit at the
-south edge next to their pins. Above them, from y = 11.9 to 106.6 um, the four
-return-buffer memories stand in two columns of two around a 12 um spine, with
-1.08 um between the two memories of a column. Abutting memories left M4
-spacing markers between one's top pins and the other's blockage (run r4). The
-west column is mirrored (MY), so both columns face their pins, which the kit
-puts on one edge, toward the spine. The descriptor memory may not be turned,
-and upright (16.7 by 84 um) it does not fit above the return buffers: that
-stack would need about 195 um of height. It stands instead east of the
-return-buffer stack at the column's north end, R0 at x = 246.2 um and y =
-83.7 um, with its pins toward a 6 um logic channel. Every macro is placed with
-``place_macro``, which puts its pins on the routing tracks. The fetch engine,
-descriptor queue, registers and test controller fill the rest of the column.
+The outline follows from the lane. Run r10's floorplan takes the lane's
+cells after scan replacement and adds a tenth for the clock tree, timing
+repair and hold buffers (57.2% after the tree on a core sized without it,
+run r3), because the 54% target is the finished lane's. That gives
+4,978.4 um2 of cells, 62.2 um2 of taps and 561.8 um2 for the two prefetch
+memories, so the core needs (4,978.4 + 62.2 + 561.8) / 0.54 = 10,375 um2. The
+lane is twice as tall as it is wide, so that four lanes and the column fill
+a 2.5:1 die, and it is snapped to a grid of 0.432 um (eight sites and nine M5
+tracks, so that a lane lands on the top's tracks) by 0.54 um (two rows),
+with a core inset of 1.08 um. The lane is therefore 74.304 by 146.340 um with
+a core of 72.144 by 144.180 um (10,401.7 um2), 53.9% full at the floorplan
+and 53.8% once routed (run r10).
+
+The die's height is the lane's plus a channel on each side. A channel may be
+12 um wide at most, and the lanes stand on the top's 0.54 um grid above the
+1.08 um inset, so each channel is 11.88 um and the die is 11.88 + 146.34 +
+11.88 = 170.10 um tall and 2.5 x 170.10 = 425.25 um wide. The row needs
+417.7 um of that width: four lanes (297.2 um), 4.32 um between the lanes of
+each pair, about 1.3 um at each side edge, the column's memories (101.2 um) and
+4 um from them to each lane. So the height sets the outline, and the rest
+goes to the column's logic.
+
+The die was first sized at 390 by 156 um for lanes of 65 by 130 um. With
+clock gates a lane had about 4,500 um2 of cells after scan replacement, and
+with the allowance for the tree and repair each lane was 73.9 by 145.8 um
+and the die 423.9 by 169.6 um in run r4. Mapping the register arrays at
+synthesis (run r7, see RTL freeze) added about 1% of cell area, and the lane
+grew by one grid step each way to the outline above.
+
+.. list-table:: Blocks and gaps along the die, west to east (run r11)
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - Width (um)
+   * - west edge to lane 0
+     - 0 to 1.296
+     - 1.296
+   * - lane 0, lane 1
+     - 1.296, 79.920
+     - 74.304 each, 4.320 apart
+   * - lane 1 to the west return buffers
+     - 154.224 to 161.568
+     - 7.344
+   * - memory column between lanes 1 and 2
+     - 154.224 to 270.864
+     - 116.640
+   * - descriptor memory to lane 2
+     - 262.960 to 270.864
+     - 7.904
+   * - lane 2, lane 3
+     - 270.864, 349.488
+     - 74.304 each, 4.320 apart
+   * - lane 3 to the east edge
+     - 423.792 to 425.250
+     - 1.458
+
+Every lane stands at y = 11.88 um. The strips between the lanes of a pair and
+between the outer lanes and the die's edges are placement blockages, so
+only wires pass there. Rows within 2 um of a lane or a memory are cut away,
+so the halo holds no cells, and taps stand every 25 um.
+
+Memory column
+~~~~~~~~~~~~~
+
+The column holds, from south to north, the AXI R and AR registers at their
+pins in the band below the memories, the four return-buffer memories, and
+the descriptor memory with the logic around it. The return buffers (33.25 by
+46.8 um each) stand in two columns of two around a 12 um spine, from y =
+11.88 to 106.56 um, with 1.08 um between the two memories of a column.
+Abutting memories left M4 spacing markers between one's top pins and the
+other's blockage (run r4). The west column (lanes 0 and 1) is mirrored (MY)
+at x = 161.568 um and the east column (lanes 2 and 3) is R0 at x =
+206.928 um, so both face their pins, which the kit puts on one edge, toward
+the spine.
+
+A FinFET memory cannot be turned by 90 degrees, and the descriptor memory
+upright (16.72 by 84.0 um) does not fit above the return buffers, which
+would need about 195 um of height. It stands instead east of the
+return-buffer stack at the column's north end, R0 at (246.24, 83.70) um,
+with its pins facing a 6 um logic channel toward the east return buffers.
+The column's memories then use 167.7 of the die's 170.1 um of height. Every
+memory is placed with ``place_macro``, which puts its pins on the routing
+tracks. The fetch engine, descriptor queue, registers and test controller
+fill the rest of the column, most of it the 62.5 um band above the return
+buffers.
+
+Channels and buses
+~~~~~~~~~~~~~~~~~~
 
 The west refill bus leaves the spine for lanes 0 and 1 and the east one for
-lanes 2 and 3, each 256 data bits in the south channel with two pipeline
-registers. Each join stream drops straight from its lane to its pins, which
-stand right under the lane's own ``join_`` pins.
+lanes 2 and 3. Each carries 256 data bits, an error bit and a valid for each
+lane, 259 wires, and is registered at the spine and again in the south
+channel. The 11.88 um south channel holds 247 M4 tracks at 48 nm and 185 M6
+tracks at 64 nm, enough for one bus with the power straps taken out. Each
+join stream drops straight from its lane to its pins, which stand right
+under the lane's own ``join_`` pins, and crosses the refill bus on its way.
+The north channel carries job setup, requests, status, BIST and scan between
+the lanes and the column.
 
-.. list-table:: South-edge pins, west to east
+Global routing derates the top's tracks by 20% on M2, 10% on M3 and 5% on
+M4 to M7, which leaves most of the channels' tracks to the buses. With a
+lane's derating the top overflowed in the south channel and over the lanes'
+south edges, and with these figures it routed without overflow (run r4). The
+lane keeps more of M2 and M3 free for pin access (45% and 35%, 20% above),
+and keeps no global-route capacity on M5 and M6 over its memories, so that
+their pins' nets leave sideways on M4 rather than over the memories'
+stacked pins, where the detailed router found no path (DRT-0255, run r3).
+
+Pins
+~~~~
+
+Every pin is on M5, whose pitch is 48 nm. The top has 1,774 pins on its
+south edge and 267 on its north edge, the lane 565 on its south edge and 337
+on its north edge. No pin stands on an east or west edge.
+
+.. list-table:: South-edge pins of the top, west to east
    :header-rows: 1
 
    * - Group
@@ -467,25 +652,91 @@ stand right under the lane's own ``join_`` pins.
    * - ``join2_*``, ``join3_*``
      - 306 each
 
-This is the combine unit's frozen order. The 1,774 south pins fit the 425 um
-edge with room to spare on M5, whose pitch is 48 nm. Clocks, resets, ``irq``,
-test and scan pins go on the north edge. A lane's south edge carries 565 pins
-in 74 um and its north edge 337, all on M5.
+This is the combine unit's frozen order. A join pin stands under the lane's
+own pin, two tracks (96 nm) from its neighbour. The column's 550 pins would
+fit in 26.4 um at one track each, and are spread at four tracks over the
+114.6 um between lanes 1 and 2, each bus with bit 0 to the west. On the north
+edge, ``scan_in`` stands over lane 3's own scan inputs, where the chains
+start, and ``scan_out`` and the eleven clock, reset, test and ``irq`` pins
+stand over the column, where the test controller is placed.
 
-Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
-The south channel holds 247 M4 and 185 M6 tracks in 11.9 um, enough for the
-259 wires of a refill bus with the power straps taken out. Global routing of
-the top needs most of them. With a lane's derating of the tracks for pin
-access it overflowed there and over the south edges of the lanes, and with 5
-to 20% it routed without overflow (run r4).
+Lane floorplan
+~~~~~~~~~~~~~~
+
+A lane has its wide ports on its south edge: the refill beat (``rf_``, 259
+pins) on the west half and the join stream (``join_``, 306 pins) on the east
+half, each bus with bit 0 to the west. The narrow ports (job setup,
+requests, status, BIST, scan and the clock and reset) are spread over the
+north edge. The two prefetch memories (8.36 by 33.6 um) sit in the south
+corners next to the refill pins, the west one mirrored (MY) at (1.08,
+1.10) um and the east one R0 at (64.80, 1.10) um, both with their pin edge
+facing the lane's middle. The placer then puts each unit where its wires
+lead, as the picture of run r10's routed lane shows, with the registers
+coloured by unit. It is drawn by ``scripts/lane_units_image.py`` from the
+lane's final database (``openroad -python -no_splash -exit
+scripts/lane_units_image.py build/sju_lane/9_final.odb
+doc/img/sju_lane_units_r10.png 240``).
+
+.. image:: img/sju_lane_units_r10.png
+   :alt: Routed lane of run r10, registers coloured by unit
+
+.. list-table:: Colours in the lane picture
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+     - Where it stands
+   * - teal
+     - refill input
+     - above the refill pins, between the memories
+   * - light blue
+     - prefetch (registers), memories in dark blue
+     - west side, above the west memory
+   * - purple
+     - refill requests
+     - west side, north half
+   * - green
+     - leaf heads
+     - the middle
+   * - red
+     - tree
+     - east of the leaf heads, from the north edge down to the group stage
+   * - yellow
+     - group stage
+     - south-east, above the east memory
+   * - black
+     - output buffer
+     - above the join pins
+   * - pink
+     - control and BIST
+     - control mostly in the north-west, BIST between the memories
+   * - grey
+     - logic, clock, repair and hold buffers, lockup latches
+     - everywhere
+   * - orange
+     - pins
+     - south and north edges
+
+The refill input and the group stage with the output buffer each sit at
+their own pins, and the leaf heads fill the middle between the memories'
+read ports and the tree.
+
+Layers
+~~~~~~
+
+Lanes route signals on M2 to M6 and the top on M2 to M7, with clock nets on
+M4 and above. M8 and M9 carry only power (see Power). A lane's abstract
+obstructs M1 to M6 over its whole outline, so the top crosses the lanes on
+M7 only.
 
 RTL freeze
 ----------
 
-The RTL is frozen from run r4 on, with the outline above and a lane
-utilization of 54% at the floorplan (52.9% by sign-off's count of the routed
-lane, run r4). Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen from run r4 on, with a lane utilization of 54% at the
+floorplan (52.9% by sign-off's count of the routed lane, run r4). Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is fixed from run r7 on, and the locked limits hold it as a die-area goal at
+both levels (at most 72,336 um2 at the top and 10,874 um2 in a lane).
 
 Synthesis maps the RTL's register arrays to flip-flops right after
 elaboration (run r7). Before that, Yosys's memory passes widened nine arrays
@@ -510,16 +761,25 @@ pins, 2.4 mW macros) and 16 mW for the top's own logic and macros, some
 70 mW or 1.2 W/mm2. Static IR drop must stay within 3% per rail at 1.25 times
 peak power, which is 2.4% at peak power. The drops of the two levels add, so
 the top gets 2.0% and each lane 0.4%. A lane is fed over M6 pins all across
-its area and should drop about 0.2%.
+its area and should drop about 0.2%. In the union workload sign-off
+measured 22.56 mW a lane (run r10) and 120.4 mW for the whole block (run
+r11), well above the estimate, and the drops still meet their shares: 0.381%
+in a lane, nearly twice the drop expected, and 1.388% at the top. The integration notes give both cases and
+the bumps' positions.
 
 The bumps form an array at 50 um pitch in x and y, VDD and VSS alternating in
 a checkerboard, so each rail's nearest bumps are 71 um apart. The array is
 centred on the die and holds only sites whose 25 um pad lies wholly on it. On
-the 409.1 by 163.6 um die that is 8 by 3 sites, 12 per rail, as on the first
-390 by 156 um outline. Each bump is modelled as the points of the M9
-straps under its pad. The top's grid runs M7 to M9 over everything, with M5
-straps over its macros, whose supply pins are M4 bars. A lane's grid ends on
-M6 straps, which are its supply pins.
+the 425.25 by 170.10 um die that is 9 by 3 sites, 27 bumps, 14 VDD and 13
+VSS (the first 390 by 156 um outline held 8 by 3, 12 per rail).
+``flow/bumps.py`` writes them into ``signoff/sju_bumps.toml``, where each
+bump is modelled as the points of the M9 straps of its rail under its pad.
+The M8 and M9 straps are 1.6 um wide at a 10.8 um pitch, so every pad covers
+two straps of its rail. The top's grid runs M7 to M9 over everything, with M5
+and M6 straps over its own cells and denser M5 straps over its memories,
+whose supply pins are M4 bars. A lane's grid has M1 and M2 rails and M5 and
+M6 straps at 5.4 um pitch, and ends on its M6 straps, which are its supply
+pins.
 
 Sign-off measures at the workload's power, so the power window is the
 full-rate interval of the union workload with all four lanes busy. The shift

@@ -78,8 +78,9 @@ more slowly than the stage before it. So the routed database went through
 the final stage by hand (fill, netlist, extraction and GDS, the make command
 line with ``8_route.odb`` in place of ``8_eco.odb``) in a second checkout of
 commit 169036c with a build folder of its own, and had a whole sign-off run
-in each IR case there, while the ECO ran. The second checkout has no
-``../shared``, so its ``lock`` check had nothing to compare. Its func case:
+in each IR case there, while the ECO ran. The locked limits were not there
+to compare in the second checkout, so its ``lock`` check compared nothing.
+Its func case:
 
 .. code-block:: text
 

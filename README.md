@@ -15,21 +15,22 @@ four hardened lanes (tan), the return-buffer and descriptor memories (blue)
 in the central column, and the top's own cells (grey) around them and in the
 strips along the die's long edges.
 
-**Status: not signed off.** Run r10 (`runs/r10_rebuild.rst`) built both
-levels with make from an empty build folder to GDS; the lane passes its two
-whole sign-off runs (SIGNOFF PASS in both IR cases). Run r11
-(`runs/r11_top_lift_centre.rst`) built the top again from its tree stage
-with the committed flow (tree stage 701adf6, two ECO rounds e801f20) on that
-lane, and had a whole sign-off run in each IR case, recorded in
-`runs/signoff.csv`: SIGNOFF OPEN in both, 27 checks passed and three open,
-each in `signoff/pending`: setup -1.8 ps at SS in shift on one endpoint,
-port skew 57.6 ps against the limit of 50 at four port registers, and 8
-pins over the slew limit on lane 0's long output wires. Every hold check,
-func and bist setup, the clock slew, DRC, LVS, the gate-level runs and all
-15 of the project's targets pass. `make final-lane final-top` at this
-commit rebuilds runs r10 (lane) and r11 (top); the hand-off views were
-built from them. Figures below are from run r10 for the lane and run r11
-for the top.
+**Status: not signed off.** The top of run r11, built at commit e801f20,
+gives SIGNOFF OPEN in both IR cases, with 27 checks passed and three open.
+The lane of run r10 (commit 7065128) gives SIGNOFF PASS in both.
+
+Run r10 (`runs/r10_rebuild.rst`) built both levels with make from an empty
+build folder to GDS. Run r11 (`runs/r11_top_lift_centre.rst`) built the top
+again from its tree stage with the committed flow (tree stage 701adf6, two
+ECO rounds e801f20) on that lane, and its two whole sign-off runs are
+recorded in `runs/signoff.csv`. The three open checks, each in
+`signoff/pending`, are setup -1.8 ps at SS in shift on one endpoint, port
+skew 57.6 ps against the limit of 50 at four port registers, and 8 pins over
+the slew limit on lane 0's long output wires. Every hold check, func and
+bist setup, the clock slew, DRC, LVS, the gate-level runs and all 15 of the
+project's targets pass. `make final-lane final-top` at this commit rebuilds
+runs r10 (lane) and r11 (top), and the hand-off views were built from them.
+Figures below are from run r10 for the lane and run r11 for the top.
 
 ## Targets
 
@@ -63,152 +64,34 @@ for the top.
 | Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 lane, r11 top |
 
 The IR sums are those of the targets script, which reads each level's worst
-rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%.
+rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%. On
+the final netlists of run r11's top and run r10's lane the scan shift through
+all 128 chains, the BIST of all 13 macros, the four-state reset simulation
+and all 15 targets pass, and flat timing fails (see the open items).
 
-Our own checks on the final netlists of run r11's top and run r10's lane:
-the scan shift through all 128 chains, the BIST of all 13 macros and the
-four-state reset simulation pass, and the targets script passes all 15
-targets. Flat timing of both levels' netlists with their parasitics passes
-at TT in func and at TT and FF in shift, and fails at SS on setup, -35.3 ps
-(TNS -78.4 ps in func) from the top's `u_top_bist.desc_bist_select` into
-lane 0's `u_control.st_busy` through the lane's `mbist_en` pin, which the
-lane's constraints hold constant, so that sign-off does not time it (see
-the open items), and at FF in func on hold, -4.7 ps (TNS
--27.5 ps) from lane 1's refill request registers into the top's. Hold at SS
-passes (+0.6 ps). Bist reads as func.
+## Open items
 
-## Work items
+The full list, with the resolved ones, is in `runs/open_items.rst`.
 
-| Item | State |
-|---|---|
-| Specification, interface, review table, reference model, bench cases | closed |
-| RTL of every unit at full size, `LEAF_DEPTH` 4 | closed, frozen |
-| Self-checking bench, 12 runs, passes at both levels | closed |
-| Constraints for func, shift and bist at both levels | closed |
-| Flow through placement at both levels, CI | closed |
-| Scan chains with lockup latches, chain description | closed: 128 chains at both levels; `doc/scan_chains.rst` is written from both final databases (r10) |
-| Clock trees with macro and lane balancing | closed at the lane; at the top the lite clock, far registers, port registers and input registers are balanced too, the lifted groups' buffers at their registers' centre (r11); port skew 57.6 ps at four port registers, open |
-| Lane routing, GDS, views, sign-off in both IR cases | closed: SIGNOFF PASS in both cases (r10, as in r7) |
-| Top detailed routing, GDS, sign-off | run r11 built with make from its tree stage to GDS with two ECO rounds; whole runs in both IR cases, SIGNOFF OPEN, recorded; open items in `signoff/pending` |
-| Own checks: flat timing, scan shift, BIST, four-state reset, targets | written, each seen to fail on a bad input; on run r11 scan, BIST, reset and all 15 targets pass, flat timing fails as above |
-| Hand-off views (`make handoff`) | built from runs r10 and r11 into `build/handoff/` with a MANIFEST of hashes (not committed) |
+- Top setup -1.8 ps at SS in shift, from `m_axi_arready` to the clock gate
+  `_14834_` (`runs/r11_top_lift_centre.rst`).
+- Top port skew 57.6 ps at four port registers, limit 50
+  (`runs/r11_top_lift_centre.rst`).
+- 8 pins over the slew limit at the far ends of lane 0's long output wires,
+  which the ECO's repair judges without their wire
+  (`runs/r11_top_lift_centre.rst`).
+- Flat timing: setup -35.3 ps at SS through lane 0's `mbist_en` pin, a
+  static path that no constraint or assertion covers yet, and hold -4.7 ps
+  at FF on lane 1's refill requests (`runs/r11_top_lift_centre.rst`).
+- The netlist scan simulation compares no captured value with a model
+  (`doc/design_review.rst`, checks being added).
+- The lane's 11-cycle bound is measured only at the ports
+  (`doc/design_review.rst`, checks being added).
+- Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
+- Timing, power and IR drop rest on typical-only memory views and assumed
+  memory power, so they are estimates (`doc/integration.rst`).
 
-## Open items and known weaknesses
-
-- The top of run r11 misses setup by 1.8 ps at SS in shift on the path from
-  `m_axi_arready` to the clock gate `_14834_`, which in shift counts from
-  `scan_frame`'s clock. In run r10, before the second ECO round, it missed
-  hold by 1.4 ps at SS and 0.8 ps at FF on three input paths that the flow
-  read at +0.5 ps: the flow counts the ports' budgets from a mean register
-  that it picks with both corners loaded, and reads hold on the ports about
-  2 ps better than sign-off. The second ECO round (a4394f2) times hold with
-  3 ps more uncertainty, and every hold check of run r11 passes. It reads
-  the constraints' 10 ps of hold uncertainty from their text and stops if
-  that line changes. That check was seen to refuse a copy of the
-  constraints with 12 ps, by hand and not in a test; its first version
-  refused the constraints as they are and stopped run r11's ECO stage after
-  its first round (fixed in e801f20).
-- Port skew in run r11: `u_axi_read.read_pointer[1]` and three other port
-  registers lie up to 57.6 ps after their clock's mean at SS (limit 50).
-  With the lifted groups' buffers at their registers (701adf6), which mended
-  run r10's clock slew of 96 ps at 49 lifted registers, the lift took 330
-  registers from 26 leaves (317 from 20 in run r10) and the mean moved; the
-  tree stage read this register at +37.3 ps on placement estimates.
-- 8 pins of run r11 exceed the slew limit at SS, worst 0.516 ns against
-  0.32, at the far ends of the wires of about 160 um that carry lane 0's
-  outputs down the channel beside it to the registers under the lanes. Both
-  ECO rounds put BUFx2 drivers at the north end of these wires: the ECO's
-  `repair_design` runs without estimated parasitics (EST-0027), so a net
-  that it creates is judged without its wire.
-- The top's ECO stage reroutes every signal net in each of its two rounds
-  (2,765 s for both in run r11) and fails on any router
-  marker or unwired net. That check failed in run r9, on 2 Metal2 spacing
-  markers at two memories' west edges. The detailed router puts vias from
-  Metal2 to Metal3 on the last Metal3 track before an obstruction's edge and
-  misjudges the via's Metal2 end there: the route stage's Metal2
-  obstructions along the memories' edges (ac53329) gave 2 shorts against
-  themselves in run r10, and the ECO's Metal3 obstructions (7065128) gave a
-  clean reroute. The route stage keeps its Metal2 obstructions, whose
-  markers the ECO's reroute clears; the comment at the head of
-  `flow/memory_edges.tcl` still names the ECO stage, which no longer uses
-  it, and changing it would rebuild the route stage. The guide check was
-  seen to fail on a copy of the routed lane with one net's guides removed.
-- Flat timing reads hold on the lanes' refill request outputs 4 to 6 ps
-  worse than sign-off, which times the top on the lanes' views.
-- Flat timing's setup miss at SS (-35.3 ps in run r11, -20.5 ps in run r10)
-  runs from the top's BIST mode register into lane 0's `mbist_en` pin and on
-  to `u_control.st_busy`; the lane's first inverter behind the pin, an INVx1
-  that drives three cells, takes 343 ps at the slew of the top's long wire.
-  The lane's constraints hold `mbist_en` constant in each mode (case
-  analysis), so its timing view has no arc from that pin and sign-off at the
-  top does not time the path; the top's constraints hold the `mbist_en`
-  port constant, but not the register behind it. Synthesis merged
-  `lane_mbist_en` with `bist_run` (both load `bist_mode` after reset), so the
-  register is named `u_top_bist.desc_bist_select`. The register changes only
-  on the first edge after reset, while the lanes are still in reset, so the
-  path is static in operation; no constraint or bench assertion says so yet.
-- The tree stage balances clocks on placement estimates. The lanes' balance
-  overshoots, because a delay buffer at a lane's clock root gives about
-  28 ps against the 20 ps step, and the top's registers end about 120 to
-  170 ps later than the tree built them (666.8 to 786.2 ps in run r10).
-- The false paths through the lanes' scan pins outside shift are paths
-  inside one clock. Their proof is sign-off's equivalence of each level with
-  its RTL with the scan enables held low, where the scan pins drive nothing,
-  together with the RTL's clearing of the internal scan enable whenever
-  `test_mode` is low; no bench assertion checks them.
-- Lane routing in run r7 took 75 minutes on four threads (45 minutes on
-  ten in run r10), three times run r5's: global routing adds 905 hold
-  buffers, and about 800 of the lane's hold buffers stand in three 10 um
-  squares beside the first prefetch memory and the south edge, where the
-  router's last passes work on one or two threads.
-- The lanes' refill-input check moved from `sju_refill_input` to the end of
-  `sju_lane`, outside synthesis, so that it runs only after four cycles of
-  reset and while the scan enable is low. In run r7 it fired in every
-  top-level gate run from a random start or all ones, where the lane's reset
-  and refill bus still come from the top's unreset registers, and in the
-  shift test, where the top's registers shift patterns. The synthesised lane
-  netlist is unchanged but for its source-line attributes, so the lane's
-  layout of run r7 stands.
-- The top's beat counter took the join valid outputs, which the raw `rst_n`
-  gates, so sign-off's crossing check read its input registers as a reset
-  synchronizer's first stage. It now counts from the lanes' own valid; the
-  two differ only between the reset pin falling and the synchronized reset
-  clearing the counters.
-- In shift, `scan_in` now counts from `shift_top`, at the start of the frame
-  that `scan_frame` marks, and lane 3 takes it 4 ns later. Counted from
-  `shift_lane3`, whose registers the top cannot see inside the lane, its
-  input delay started at the clock's ideal edge, and the lane's own latency
-  read as a 517.6 ps hold miss in run r7 that the tester would never make.
-- The top's tree stage balances `lite_clk` to `clk`, repeats the wires to
-  far registers and balances port registers leaf by leaf (run r8). In run r7
-  the lite registers were clocked about 370 ps before the top's others, and
-  the paths from them into the core took much of the top's 7.93% of hold
-  buffers.
-- The `rtl` check found 358 RTL registers without a partner in the netlist
-  in runs r4 and r5, because Yosys's memory passes widened nine register
-  arrays and moved address registers into read ports. Synthesis now maps the
-  arrays right after elaboration, and the check passes on run r7's lane.
-- Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle stall
-  while two refill credits let the return buffer drain at one beat in five
-  cycles.
-- The internal scan enable is held constant in each timing mode and capture
-  is not a timing mode of its own. The netlist scan simulation runs one
-  load-capture-unload sequence, but compares no captured value with a model.
-- Registers whose synchronous reset overrides their enable are not gated by
-  the synthesis tool.
-- Mutant survivors (default draw, f5d711f): at the top the lane BIST engine
-  writing zeros while idle (equivalent: it writes row 0 with zeros just before
-  March C- does, and the wrapper ignores BIST writes in functional mode) and
-  the descriptor BIST's fail flag stuck at 0 (a mismatch needs a faulty
-  memory, which the bench cannot plant; the netlist BIST simulation's planted
-  descriptor fault covers the flag on the netlist); in the lane the BIST
-  select's lost reset (equivalent in the top, which loads the lane's BIST
-  enable from the same core reset on the same edge). The free order of job
-  setup and one fewer AR in flight are caught since f5d711f. A position
-  counter's bits 11 to 15 need fibers over 2,048 coordinates and stay
-  untested.
-
-## Using the repository
+## Building and testing
 
 Tools that the project needs: `signoff` (the sign-off command of this
 machine), Yosys with `read_slang`, OpenROAD with its Python, Verilator,
@@ -231,7 +114,7 @@ The flow, stage by stage or to GDS:
     make synth-top floorplan-top pdn-top scan-top place-top image
     make chains-top cts-top grt-top route-top final-top
     make signoff      # both levels to GDS, every sign-off run and our own checks
-    make handoff      # lane LEF and Liberty, top GDS, netlists, SPEF, SDC, IR maps
+    make handoff      # views for chip integration (doc/integration.rst)
 
 A stage runs again when the content of its scripts, constraints or settings
 changes (`build/<level>/stamps/`). `THREADS` (default 4) pins the thread
@@ -247,7 +130,7 @@ writes the cases again.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, scan chains |
 | `rtl/` | lane, top and shared RTL |
 | `macros/` | behavioural models of the kit memories |
 | `tb/`, `tests/cases/` | top-level bench and its generated cases |
@@ -255,5 +138,5 @@ writes the cases again.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, views, CI |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks |
-| `runs/` | run table and records |
+| `scripts/` | the project's own checks and pictures |
+| `runs/` | run table, run records and open items |
