@@ -157,6 +157,16 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
       break
     }
 
+    # A root buffer can move the lanes by more than the step: in run r12's first try each
+    # one moved them 23 to 26 ps, and the middle swung between -13 and +13 ps for 14 rounds.
+    # Once a round's buffers have moved the middle across, no whole number of buffers
+    # comes closer than half of what one buffer moved it.
+    if {$latest - $earliest < $step_ps && [info exists last_middle] && $last_middle * $middle < 0
+        && abs($middle) <= abs($middle - $last_middle) / $last_buffers / 2.0} {
+      break
+    }
+    unset -nocomplain last_middle
+
     # Buffers for each clock root this round
     set inserts {}
     if {$latest - $earliest >= $step_ps} {
@@ -168,11 +178,14 @@ proc balance_lane_clocks {lanes lane_latency_ps buffer_cell step_ps file} {
       }
     } elseif {$middle > 0} {
       set gate_output [get_pins -of_objects [get_cells $::env(TOP_GROUP_GATE)] -filter "lib_pin_name == GCLK"]
-      lappend inserts [sta::sta_to_db_net [get_nets -of_objects $gate_output]] \
-        [expr {max(1, round($middle / $step_ps))}]
+      set last_buffers [expr {max(1, round($middle / $step_ps))}]
+      set last_middle $middle
+      lappend inserts [sta::sta_to_db_net [get_nets -of_objects $gate_output]] $last_buffers
     } else {
+      set last_buffers [expr {max(1, round(-$middle / $step_ps))}]
+      set last_middle $middle
       foreach lane $lanes {
-        lappend inserts [lane_clock_net $lane] [expr {max(1, round(-$middle / $step_ps))}]
+        lappend inserts [lane_clock_net $lane] $last_buffers
       }
     }
     foreach {net buffers} $inserts {
