@@ -87,6 +87,26 @@ if {![info exists flow_scan_free]} {
   set_false_path -through $scan_enable_pin
 }
 
+# Lane outputs into top registers
+# The lanes' timing views read these paths 16 to 23 ps later at FF than flat timing of
+# both netlists does (run r11, after the views' own error was mended): the view's clock
+# pin is one lumped load, the lane's clock input net is timed from an ideal edge, and
+# each arc keeps only the late arrival. So the flow repairs the hold of every top
+# register that a lane's functional output reaches with 24 ps more uncertainty. Sign-off
+# reads the constraints without it.
+if {[info exists flow_scan_free]} {
+  set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+  set lane_outputs [lsearch -all -inline -not -glob [lmap pin $lane_outputs {get_full_name $pin}] */scan_out*]
+  set lane_capture {}
+  foreach end [get_fanout -from [get_pins $lane_outputs] -endpoints_only -flat] {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    lappend lane_capture {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+  }
+  set_clock_uncertainty -hold 34 $lane_capture
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
@@ -101,41 +121,38 @@ if {$top_mode eq "shift"} {
 }
 
 # In shift the tester holds the functional inputs and changes them only at a frame's
-# start, with the scan pins, and it reads no functional output, so in shift these ports
-# count from shift_top with the scan pins' budget. Counted from clk, m_axi_arready reached
-# a clock gate's enable 1.8 ps late at SS through the shift_top tree (run r11), a change
-# that the tester never makes.
+# start, with the scan pins, so in shift they count from shift_top, with the budgets of
+# the other modes. Counted from clk, m_axi_arready reached a clock gate's enable on the
+# shift_top tree 1.8 ps late at SS (run r11), from a clk edge in the middle of a frame at
+# which the tester never changes it. The outputs keep clk in every mode.
 if {$top_mode eq "shift"} {
-  set port_clock [at_mean_arrival shift_top]
+  set input_clock [at_mean_arrival shift_top]
 } else {
-  set port_clock $core_clock
-}
-proc port_budget {budget_ps} {
-  expr {$::top_mode eq "shift" ? 2000 : $budget_ps}
+  set input_clock $core_clock
 }
 
 # AXI4 read master
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp*}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready}]
-set_input_delay {*}$port_clock -max [port_budget 550] $axi_inputs
-set_input_delay {*}$port_clock -min 0 $axi_inputs
-set_output_delay {*}$port_clock -max [port_budget 550] $axi_outputs
-set_output_delay {*}$port_clock -min 0 $axi_outputs
+set_input_delay {*}$input_clock -max 550 $axi_inputs
+set_input_delay {*}$input_clock -min 0 $axi_inputs
+set_output_delay {*}$core_clock -max 550 $axi_outputs
+set_output_delay {*}$core_clock -min 0 $axi_outputs
 
 # descriptors
 set desc_inputs [get_ports {desc_valid desc_data*}]
-set_input_delay {*}$port_clock -max [port_budget 450] $desc_inputs
-set_input_delay {*}$port_clock -min 0 $desc_inputs
-set_output_delay {*}$port_clock -max [port_budget 450] [get_ports desc_ready]
-set_output_delay {*}$port_clock -min 0 [get_ports desc_ready]
+set_input_delay {*}$input_clock -max 450 $desc_inputs
+set_input_delay {*}$input_clock -min 0 $desc_inputs
+set_output_delay {*}$core_clock -max 450 [get_ports desc_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports desc_ready]
 
 # join streams
 set join_inputs [get_ports join*_ready]
 set join_outputs [get_ports {join*_valid join*_data*}]
-set_input_delay {*}$port_clock -max [port_budget 400] $join_inputs
-set_input_delay {*}$port_clock -min 0 $join_inputs
-set_output_delay {*}$port_clock -max [port_budget 400] $join_outputs
-set_output_delay {*}$port_clock -min 0 $join_outputs
+set_input_delay {*}$input_clock -max 400 $join_inputs
+set_input_delay {*}$input_clock -min 0 $join_inputs
+set_output_delay {*}$core_clock -max 400 $join_outputs
+set_output_delay {*}$core_clock -min 0 $join_outputs
 
 # AXI4-Lite slave and interrupt
 # In test mode the lite clock multiplexer carries shift_top, so the register port counts

@@ -68,6 +68,11 @@ if {[info exists ::env(SPEF_FILE)]} {
   estimate_parasitics -placement
 }
 
+# The model is written before anything times the design. Once timed with the SDC's
+# 5 fF output loads the timer keeps them in every output net, and the model, which
+# drops the loads, still read each clock-to-output arc 6 to 19 ps slow.
+write_timing_model -library_name ${block_name}_$corner $output_dir/${block_name}_$corner.lib
+
 # The top balances its own tree against the lane registers' mean clock arrival.
 if {[info exists ::env(SPEF_FILE)]} {
   source $::env(FLOW_DIR)/clock_join.tcl
@@ -77,8 +82,6 @@ if {[info exists ::env(SPEF_FILE)]} {
   puts $handle [format "%.1f" [mean_arrival $registers]]
   close $handle
 }
-
-write_timing_model -library_name ${block_name}_$corner $output_dir/${block_name}_$corner.lib
 
 # The model gives its pins no slew limit, so the top's repair and checks passed 902 ps at
 # lane 0's mbist_en (run r11). Every pin takes the kit's default limit of the corner,
