@@ -121,7 +121,7 @@ $(TOP)/stamps/4_scan: FORCE
 $(TOP)/stamps/5_place: FORCE
 	$(call stamp,$@,$(PLACE_SCRIPTS) $(TOP_SDC_FILES),$(PLACE_VARIABLES) TOP_SDC TOP_DENSITY)
 $(TOP)/stamps/image: FORCE
-	$(call stamp,$@,flow/layout_image.py,)
+	$(call stamp,$@,flow/layout_image.py flow/png.py,)
 
 # Lane
 

@@ -7,96 +7,29 @@ Exits 1 when a chain breaks, changes group without a lockup latch, or is unbalan
 import os
 import sys
 
-from openroad import Design, Tech
+from chain_trace import lane_segments, load, report_failure, trace_back
 
 GROUPS = ["shift_lane3", "shift_lane2", "shift_lane1", "shift_lane0", "shift_top"]
 PHASE_NS = {"shift_top": 0, "shift_lane0": 1, "shift_lane1": 2, "shift_lane2": 3, "shift_lane3": 4}
 MAX_LENGTH = 240
 
-
-designs = []
-
-
-def load(path):
-    """The block of a database; its design is kept, since the block lives only as long."""
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(path)
-    designs.append((tech, design))
-    return design.getBlock()
-
-
-def driver(net, where):
-    """The instance pin or port that drives a net."""
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-    if len(drivers) + len(ports) != 1:
-        raise RuntimeError(f"{where}: net {net.getName()} has {len(drivers)} drivers and {len(ports)} input ports")
-    return drivers[0] if drivers else ports[0]
-
-
-def trace_back(net, where):
-    """Follows a chain backwards from a net, through buffers, to the port or lane pin where
-    the level's segment starts. Returns the flip-flops and lockup latches in shift order."""
-    flops, lockups = [], []
-    while True:
-        source = driver(net, where)
-        if not hasattr(source, "getInst"):
-            return flops[::-1], lockups[::-1], source.getName()
-        inst = source.getInst()
-        master = inst.getMaster().getName()
-        if master == "sju_lane":
-            return flops[::-1], lockups[::-1], f"{inst.getName()}/{source.getMTerm().getName()}"
-        if master.startswith("SDFH"):
-            flops.append(inst.getName())
-            net = inst.findITerm("SI").getNet()
-        elif master.startswith("DLL"):
-            lockups.append(inst.getName())
-            net = inst.findITerm("D").getNet()
-        elif master.startswith(("BUF", "HB")):
-            net = inst.findITerm("A").getNet()
-        else:
-            raise RuntimeError(f"{where}: chain passes {inst.getName()} ({master})")
-        if net is None:
-            raise RuntimeError(f"{where}: chain starts open at {inst.getName()}")
-
-
-def report_failure(kind, value, trace):
-    """A broken chain is a finding, printed as such, not a crash."""
-    if issubclass(kind, RuntimeError):
-        print(f"FAIL {value}")
-        sys.exit(1)
-    sys.__excepthook__(kind, value, trace)
-
-
 sys.excepthook = report_failure
 
 lane_block = load(sys.argv[1])
-lane_chains = {}
-for bterm in lane_block.getBTerms():
-    name = bterm.getName()
-    if not name.startswith("scan_out["):
-        continue
-    index = int(name[9:-1])
-    flops, lockups, start = trace_back(bterm.getNet(), f"lane chain {index}")
-    if start != f"scan_in[{index}]":
-        raise RuntimeError(f"lane chain {index} starts at {start}")
-    if len(lockups) != 1:
-        raise RuntimeError(f"lane chain {index} has {len(lockups)} lockup latches, expected one at its end")
-    lane_chains[index] = (len(flops), lockups[0])
+lane_chains = {index: (len(flops), lockup) for index, (flops, lockup, _) in lane_segments(lane_block).items()}
 
 top_block = load(sys.argv[2])
 rows = []
 for index in sorted(lane_chains):
-    flops, lockups, start = trace_back(top_block.findBTerm(f"scan_out[{index}]").getNet(), f"chain {index}")
+    flops, lockups, _, start = trace_back(top_block.findBTerm(f"scan_out[{index}]").getNet(), f"chain {index}")
     if start != f"u_lane0/scan_out[{index}]" or lockups:
         raise RuntimeError(f"chain {index} starts its top segment at {start} with {len(lockups)} top lockup latches")
     for lane, earlier in ((0, 1), (1, 2), (2, 3)):
-        _, _, start = trace_back(top_block.findInst(f"u_lane{lane}").findITerm(f"scan_in[{index}]").getNet(),
-                                 f"chain {index}")
+        _, _, _, start = trace_back(top_block.findInst(f"u_lane{lane}").findITerm(f"scan_in[{index}]").getNet(),
+                                    f"chain {index}")
         if start != f"u_lane{earlier}/scan_out[{index}]":
             raise RuntimeError(f"chain {index} enters u_lane{lane} from {start}")
-    _, _, start = trace_back(top_block.findInst("u_lane3").findITerm(f"scan_in[{index}]").getNet(), f"chain {index}")
+    _, _, _, start = trace_back(top_block.findInst("u_lane3").findITerm(f"scan_in[{index}]").getNet(), f"chain {index}")
     if start != f"scan_in[{index}]":
         raise RuntimeError(f"chain {index} enters u_lane3 from {start}")
     lane_length, lockup = lane_chains[index]

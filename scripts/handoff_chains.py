@@ -9,57 +9,9 @@ import os
 import re
 import sys
 
-from openroad import Design, Tech
+from chain_trace import lane_segments, load, report_failure, trace_back
 
 LANE_ORDER = ["u_lane3", "u_lane2", "u_lane1", "u_lane0"]
-
-designs = []
-
-
-def load(path):
-    """The block of a database; its design is kept, since the block lives only as long."""
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(path)
-    designs.append((tech, design))
-    return design.getBlock()
-
-
-def driver(net, where):
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-    if len(drivers) + len(ports) != 1:
-        raise RuntimeError(f"{where}: net {net.getName()} has {len(drivers)} drivers and {len(ports)} input ports")
-    return drivers[0] if drivers else ports[0]
-
-
-def trace_back(net, where):
-    """Follows a chain backwards from a net, through buffers and inverters, to the port or lane
-    pin where the level's segment starts. Returns the scan cells and lockup latches in shift
-    order, the number of inversions and the start."""
-    cells, lockups, inversions = [], [], 0
-    while True:
-        source = driver(net, where)
-        if not hasattr(source, "getInst"):
-            return cells[::-1], lockups[::-1], inversions, source.getName()
-        inst = source.getInst()
-        master = inst.getMaster().getName()
-        if master == "sju_lane":
-            return cells[::-1], lockups[::-1], inversions, f"{inst.getName()}/{source.getMTerm().getName()}"
-        if source.getMTerm().getName() == "QN" or master.startswith("INV"):
-            inversions += 1
-        if master.startswith("SDFH"):
-            cells.append(plain(inst.getName()))
-            net = inst.findITerm("SI").getNet()
-        elif master.startswith("DLL"):
-            lockups.append(plain(inst.getName()))
-            net = inst.findITerm("D").getNet()
-        elif master.startswith(("BUF", "HB", "INV")):
-            net = inst.findITerm("A").getNet()
-        else:
-            raise RuntimeError(f"{where}: chain passes {inst.getName()} ({master})")
-        if net is None:
-            raise RuntimeError(f"{where}: chain starts open at {inst.getName()}")
 
 
 def clock_loads(block, pin_name):
@@ -74,14 +26,14 @@ def clock_loads(block, pin_name):
     while frontier:
         net = frontier.pop()
         for iterm in net.getITerms():
-            load = iterm.getInst()
-            master = load.getMaster().getName()
+            sink = iterm.getInst()
+            master = sink.getMaster().getName()
             if not iterm.isInputSignal():
                 continue
             if master == "sju_lane" and iterm.getMTerm().getName() == "clk":
-                lanes.add(load.getName())
+                lanes.add(sink.getName())
             elif master.startswith(("BUF", "HB", "INV", "CKINV")):
-                frontier += [output.getNet() for output in load.getITerms()
+                frontier += [output.getNet() for output in sink.getITerms()
                              if output.isOutputSignal() and output.getNet() is not None]
     return lanes
 
@@ -89,14 +41,6 @@ def clock_loads(block, pin_name):
 def plain(name):
     """An instance name as the netlist and the timer spell it, without the database's escapes."""
     return name.replace("\\", "")
-
-
-def report_failure(kind, value, trace):
-    """A broken chain is a finding, printed as such, not a crash."""
-    if issubclass(kind, RuntimeError):
-        print(f"FAIL {value}")
-        sys.exit(1)
-    sys.__excepthook__(kind, value, trace)
 
 
 sys.excepthook = report_failure
@@ -121,18 +65,8 @@ if sorted(shift_clocks) != ["shift_lane0", "shift_lane1", "shift_lane2", "shift_
 
 # Lane segments
 lane_block = load(lane_path)
-lane_segments = {}
-for bterm in lane_block.getBTerms():
-    name = bterm.getName()
-    if not name.startswith("scan_out["):
-        continue
-    index = int(name[9:-1])
-    cells, lockups, inversions, start = trace_back(bterm.getNet(), f"lane chain {index}")
-    if start != f"scan_in[{index}]":
-        raise RuntimeError(f"lane chain {index} starts at {start}")
-    if len(lockups) != 1:
-        raise RuntimeError(f"lane chain {index} has {len(lockups)} lockup latches, expected one at its end")
-    lane_segments[index] = (cells, lockups[0], inversions)
+lane_chains = {index: ([plain(cell) for cell in cells], plain(lockup), inversions)
+                 for index, (cells, lockup, inversions) in lane_segments(lane_block, inverters=True).items()}
 
 # Groups of the top
 top_block = load(top_path)
@@ -145,14 +79,14 @@ if sorted(group_of_lane) != sorted(LANE_ORDER) or len(set(group_of_lane.values()
 
 # Whole chains, from scan_in through lane 3 to lane 0 and the top to scan_out
 chains = []
-for index in sorted(lane_segments):
-    cells, lockup, lane_inversions = lane_segments[index]
+for index in sorted(lane_chains):
+    cells, lockup, lane_inversions = lane_chains[index]
     segments = []
     inversions = 0
     expected_start = f"scan_in[{index}]"
     for lane in LANE_ORDER:
         _, _, buffer_inversions, start = trace_back(top_block.findInst(lane).findITerm(f"scan_in[{index}]").getNet(),
-                                                    f"chain {index}")
+                                                    f"chain {index}", inverters=True)
         if start != expected_start:
             raise RuntimeError(f"chain {index} enters {lane} from {start}, expected {expected_start}")
         inversions += buffer_inversions + lane_inversions
@@ -160,11 +94,11 @@ for index in sorted(lane_segments):
                          "cells": [f"{lane}/{cell}" for cell in cells], "lockup": f"{lane}/{lockup}"})
         expected_start = f"{lane}/scan_out[{index}]"
     top_cells, top_lockups, top_inversions, start = trace_back(
-        top_block.findBTerm(f"scan_out[{index}]").getNet(), f"chain {index}")
+        top_block.findBTerm(f"scan_out[{index}]").getNet(), f"chain {index}", inverters=True)
     if start != expected_start or top_lockups:
         raise RuntimeError(f"chain {index} starts its top segment at {start} with {len(top_lockups)} lockup latches")
     inversions += top_inversions
-    segments.append({"group": "shift_top", "length": len(top_cells), "cells": top_cells})
+    segments.append({"group": "shift_top", "length": len(top_cells), "cells": [plain(cell) for cell in top_cells]})
     chains.append({"index": index, "scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
                    "length": sum(segment["length"] for segment in segments), "inversions": inversions,
                    "segments": segments})

@@ -13,7 +13,7 @@ import sys
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from png import write_png  # noqa: E402
+from png import Canvas  # noqa: E402
 
 # Unit prefixes, first match wins, with the colour of each; the specification's legend
 # follows this order.
@@ -37,22 +37,7 @@ tech = Tech()
 design = Design(tech)
 design.readDb(sys.argv[1])
 block = design.getBlock()
-die = block.getDieArea()
-width = int(sys.argv[3])
-scale = width / die.dx()
-height = int(die.dy() * scale) + 1
-pixels = [[COLOURS["background"]] * width for _ in range(height)]
-
-
-def fill(box, colour):
-    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
-    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = max(0, int((box.yMin() - die.yMin()) * scale))
-    y1 = min(height - 1, int((box.yMax() - die.yMin()) * scale))
-    for y in range(y0, y1 + 1):
-        row = pixels[height - 1 - y]
-        for x in range(x0, x1 + 1):
-            row[x] = colour
+canvas = Canvas(block, int(sys.argv[3]), COLOURS["background"])
 
 
 def unit_colour(inst):
@@ -70,23 +55,18 @@ instances = [inst for inst in block.getInsts()
 registers = 0
 for inst in instances:
     if inst.getMaster().isBlock():
-        fill(inst.getBBox(), COLOURS["memories"])
+        canvas.fill(inst.getBBox(), COLOURS["memories"])
 for inst in instances:
     if not inst.getMaster().isBlock() and unit_colour(inst) is None:
-        fill(inst.getBBox(), COLOURS["cells"])
+        canvas.fill(inst.getBBox(), COLOURS["cells"])
 for inst in instances:
     colour = unit_colour(inst)
     if colour is not None:
-        fill(inst.getBBox(), colour)
+        canvas.fill(inst.getBBox(), colour)
         registers += 1
-for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
-    for pin in bterm.getBPins():
-        for box in pin.getBoxes():
-            fill(box, COLOURS["pins"])
+canvas.fill_pins(block, COLOURS["pins"])
 
 if registers == 0:
     raise SystemExit(f"no flip-flop of {sys.argv[1]} carries a unit's name")
-write_png(sys.argv[2], pixels)
-print(f"{registers} flip-flops coloured by unit, {width} x {height} pixels")
+canvas.write(sys.argv[2])
+print(f"{registers} flip-flops coloured by unit, {canvas.width} x {canvas.height} pixels")
