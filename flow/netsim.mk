@@ -1,14 +1,22 @@
-# Netlist simulations of the final netlists: scan shift, memory BIST and the four-state
-# reset run, each with a negative run that must fail
+# Netlist simulations of the final netlists: scan shift and capture, memory BIST and the
+# four-state reset run, each with a negative run that must fail
 
 LANE_NETLIST ?= $(LANE)/9_final.v
 TOP_NETLIST  ?= $(TOP)/9_final.v
 LANE_CHAINS  ?= $(LANE)/reports/chains.json
 TOP_CHAINS   ?= $(TOP)/reports/chains.json
+# the capture's reference
+LANE_SYNTH   ?= $(LANE)/1_synth.v
+TOP_SYNTH    ?= $(TOP)/1_synth.v
 
 NETSIM_DIR := build/netsim
 NETSIM     := python3 scripts/netsim/netsim.py --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST)
-NETSIM_CHAINS := --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS)
+NETSIM_CHAINS := --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS) \
+  --lane-synth $(LANE_SYNTH) --top-synth $(TOP_SYNTH)
+
+# A lane register whose D input an AND2 drives. With the OR2 in its place, every lane
+# captures a wrong bit there from the run's patterns (seed 7).
+NETSIM_SWAP := sju_lane/u_control.idle$$_SDFF_PN0_
 
 # One macro of each kind: lane 2's second prefetch memory, lane 3's return ring, the
 # descriptor memory
@@ -37,6 +45,17 @@ netsim-scan-bad:
 	  > $(NETSIM_DIR)/scan_bad_gate.out 2>&1; status=$$?; cat $(NETSIM_DIR)/scan_bad_gate.out; \
 	  test $$status -eq 1 && grep -q '^FAIL netsim scan: ' $(NETSIM_DIR)/scan_bad_gate.out \
 	  && grep -q '^netsim scan: shift 1: shift_lane2 pulses differ from the frames' $(NETSIM_DIR)/scan_bad_gate.out
+	@$(NETSIM) scan $(NETSIM_CHAINS) --work $(NETSIM_DIR)/scan_bad_capture --swap-gate '$(NETSIM_SWAP)' \
+	  > $(NETSIM_DIR)/scan_bad_capture.out 2>&1; status=$$?; cat $(NETSIM_DIR)/scan_bad_capture.out; \
+	  test $$status -eq 1 && grep -q '^FAIL netsim scan: ' $(NETSIM_DIR)/scan_bad_capture.out \
+	  && grep -qF 'netsim scan: capture: ' $(NETSIM_DIR)/scan_bad_capture.out \
+	  && grep '^netsim scan: capture: chain [0-9]* position [0-9]* u_lane[0-3]\.' $(NETSIM_DIR)/scan_bad_capture.out \
+	    | grep -qF '$(lastword $(subst /, ,$(NETSIM_SWAP))) unloads'
+	@$(NETSIM) scan $(NETSIM_CHAINS) --work $(NETSIM_DIR)/scan_bad_enable --enable-late 8 \
+	  > $(NETSIM_DIR)/scan_bad_enable.out 2>&1; status=$$?; cat $(NETSIM_DIR)/scan_bad_enable.out; \
+	  test $$status -eq 1 && grep -q '^FAIL netsim scan: ' $(NETSIM_DIR)/scan_bad_enable.out \
+	  && grep -q '^netsim scan: NETSIM SCAN ERROR: internal scan enable rose at [0-9.]* ns and shift_top pulsed 4 clk cycles later' \
+	    $(NETSIM_DIR)/scan_bad_enable.out
 
 netsim-bist-bad:
 	@mkdir -p $(NETSIM_DIR)

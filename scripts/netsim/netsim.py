@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist simulations of sju: scan shift, memory BIST and the four-state reset run.
+"""Netlist simulations of sju: scan shift and capture, memory BIST and the four-state reset run.
 
 Exit status 0 is a pass, 1 a failed check, and 2 a run that could not be made or read.
 """
@@ -77,18 +77,23 @@ def compile_once(command, sources, work, output, log):
     return output
 
 
-def verilate(work, top, sources):
+def verilate(work, top, sources, headers=(), optimize=True):
+    folders = [f"-I{folder}" for folder in sorted({str(Path(h).parent) for h in headers})]
+    # A bench that runs for a second compiles faster without C++ optimization.
+    flags = [] if optimize else ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0"]
     command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS), "--threads", "1",
                "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               f"-I{HERE}", "--Mdir", str(Path(work) / "obj"), "-o", "sim"] + [str(s) for s in sources]
-    return compile_once(command, sources + [BENCH_INCLUDE], work, Path(work) / "obj" / "sim",
+               f"-I{HERE}"] + folders + flags + ["--Mdir", str(Path(work) / "obj"), "-o", "sim"] + [str(s) for s in sources]
+    return compile_once(command, sources + [BENCH_INCLUDE] + list(headers), work, Path(work) / "obj" / "sim",
                         Path(work) / "compile.log")
 
 
-def icarus(work, name, top, sources):
+def icarus(work, name, top, sources, headers=()):
     image = Path(work) / f"{name}.vvp"
-    command = ["iverilog", "-g2012", "-I", str(HERE), "-s", top, "-o", str(image)] + [str(s) for s in sources]
-    return compile_once(command, sources + [BENCH_INCLUDE], work, image, Path(work) / f"{name}_compile.log")
+    folders = [argument for h in sorted({str(Path(h).parent) for h in headers}) for argument in ("-I", h)]
+    command = ["iverilog", "-g2012", "-I", str(HERE)] + folders + ["-s", top, "-o", str(image)] + [str(s) for s in sources]
+    return compile_once(command, sources + [BENCH_INCLUDE] + list(headers), work, image,
+                        Path(work) / f"{name}_compile.log")
 
 
 def cell_library(work, netlists):
@@ -163,15 +168,42 @@ def bist(args):
     return "13 macros, every row written and read, mbist_fail low"
 
 
-# Scan shift
+# Scan shift, capture and unload
+
+SETTLE_CYCLES = 8
+MACRO_MODELS = ("fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128")
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN")
+IDENTIFIER = re.compile(r"[A-Za-z_]\w*")
+
+
+def netlist_cells(path):
+    """Instances of a one-module netlist by name, each with its cell type and connections."""
+    cells = {}
+    for cell, name, body in INSTANCE.findall(Path(path).read_text()):
+        if cell != "module":
+            cells[name.lstrip("\\").strip()] = (cell, {pin: net.strip() for pin, net in CONNECTION.findall(body)})
+    return cells
+
+
+def flops(cells, prefixes=("SDF", "DFF")):
+    return {name for name, (cell, _) in cells.items() if cell.startswith(prefixes)}
+
 
 def load_chains(lane_path, top_path):
+    """Length and scan cells of every chain, from scan_in to scan_out.
+
+    A cell is (lane instance, register), with "" for the top's own registers.
+    """
     need(lane_path, top_path)
     try:
         lane = json.loads(Path(lane_path).read_text())
         top = json.loads(Path(top_path).read_text())
+        lane_flops = {chain["index"]: [name.replace("\\", "") for name in chain["flops"]] for chain in lane["chains"]}
         lane_lengths = {chain["index"]: chain["length"] for chain in lane["chains"]}
         lengths = {}
+        members = {}
         for chain in top["chains"]:
             index = chain["index"]
             if chain["scan_in"] != f"scan_in[{index}]" or chain["scan_out"] != f"scan_out[{index}]":
@@ -182,16 +214,191 @@ def load_chains(lane_path, top_path):
                 raise RunError(f"{top_path}: chain {index} passes {groups}")
             if total != chain["length"]:
                 raise RunError(f"{top_path}: chain {index} segments add to {total}, length is {chain['length']}")
+            members[index] = []
             for segment in chain["segments"]:
-                if segment["group"] != "shift_top" and segment["length"] != lane_lengths.get(index):
+                if segment["group"] == "shift_top":
+                    members[index] += [("", name.replace("\\", "")) for name in segment["flops"]]
+                    continue
+                if segment["length"] != lane_lengths.get(index) or len(lane_flops[index]) != segment["length"]:
                     raise RunError(f"{top_path}: chain {index} {segment['group']} segment of {segment['length']}, "
                                    f"{lane_path} gives {lane_lengths.get(index)}")
+                if segment["instance"] != f"u_lane{segment['group'][-1]}":
+                    raise RunError(f"{top_path}: chain {index} {segment['group']} segment in {segment['instance']}")
+                members[index] += [(segment["instance"], name) for name in lane_flops[index]]
+            if len(members[index]) != chain["length"]:
+                raise RunError(f"{top_path}: chain {index} lists {len(members[index])} flops for {chain['length']}")
             lengths[index] = chain["length"]
     except (KeyError, TypeError, ValueError) as error:
         raise RunError(f"cannot read the chain description: {error!r}")
     if sorted(lengths) != list(range(CHAINS)):
         raise RunError(f"{top_path} describes chains {sorted(lengths)[:5]}..., expected 0 to {CHAINS - 1}")
-    return lengths
+    return lengths, members
+
+
+def macro_outputs():
+    """Output ports of each macro model, with their widths."""
+    outputs = {}
+    for model in macro_models():
+        ports = re.findall(r"\boutput\s+logic\s*\[(\d+):0\]\s*(\w+)", model.read_text())
+        outputs[model.stem] = [(name, int(msb) + 1) for msb, name in ports]
+    if sorted(outputs) != sorted(MACRO_MODELS) or not all(outputs.values()):
+        raise RunError(f"macro models give outputs {outputs}")
+    return outputs
+
+
+class StateLayout:
+    """Bits that the benches sample and load: every scan cell in chain order, the other
+    flip-flops, and the read registers of the macros. A flip-flop's bit is its stored QN."""
+
+    def __init__(self, members, final, synth):
+        self.entries = []
+        self.scan = {}
+        for chain in range(CHAINS):
+            for position, (lane, register) in enumerate(members[chain]):
+                self.scan[(chain, position)] = len(self.entries)
+                self.add((lane, register) if lane else (register,), "u_flop.q", 1)
+
+        # every scan cell of both netlists on exactly one chain position
+        for level, prefix in (("lane", "u_lane0"), ("top", "")):
+            listed = [register for lane, register in self.scan_cells() if lane == prefix]
+            scan_cells = flops(final[level], ("SDF",))
+            if len(listed) != len(set(listed)):
+                raise RunError(f"the chains list a {level} register twice")
+            listed = set(listed)
+            if listed != scan_cells:
+                extra = sorted(listed - scan_cells)[:3]
+                missing = sorted(scan_cells - listed)[:3]
+                raise RunError(f"the chains and the {level} netlist disagree: listed only {extra}, "
+                               f"in the netlist only {missing}")
+            if flops(final[level]) != flops(synth[level]):
+                extra = sorted(flops(final[level]) - flops(synth[level]))[:3]
+                missing = sorted(flops(synth[level]) - flops(final[level]))[:3]
+                raise RunError(f"the {level} netlists' registers differ by name: final only {extra}, "
+                               f"synthesized only {missing}")
+
+        # The sequencer and the synchronizers are not on the chains, so the reference takes
+        # their state from the final netlists' run.
+        lanes = [f"u_lane{lane}" for lane in range(4)]
+        for register in sorted(flops(final["top"], ("DFF",))):
+            self.add((register,), "u_flop.q", 1)
+        for register in sorted(flops(final["lane"], ("DFF",))):
+            for lane in lanes:
+                self.add((lane, register), "u_flop.q", 1)
+        self.plain = len(self.entries) - len(self.scan)
+
+        outputs = macro_outputs()
+        self.macros = 0
+        for level, prefixes in (("top", [()]), ("lane", [(lane,) for lane in lanes])):
+            final_macros = {name for name, (cell, _) in final[level].items() if cell in outputs}
+            synth_macros = {name for name, (cell, _) in synth[level].items() if cell in outputs}
+            if final_macros != synth_macros:
+                raise RunError(f"the {level} netlists' macros differ: {sorted(final_macros ^ synth_macros)[:3]}")
+            for name in sorted(final_macros):
+                for prefix in prefixes:
+                    for port, width in outputs[final[level][name][0]]:
+                        self.add(prefix + (name,), port, width)
+                    self.macros += 1
+        self.bits = sum(width for _, _, width, _ in self.entries)
+
+    def add(self, path, member, width):
+        offset = self.entries[-1][3] + self.entries[-1][2] if self.entries else 0
+        self.entries.append((path, member, width, offset))
+
+    def scan_cells(self):
+        return [(path[0] if len(path) == 2 else "", path[-1]) for path, _, _, _ in self.entries[:len(self.scan)]]
+
+    def name(self, index):
+        return ".".join(self.entries[index][0])
+
+    def bit(self, state, index):
+        return state[self.entries[index][3]]
+
+
+def sv_path(path, member):
+    parts = [part if IDENTIFIER.fullmatch(part) else f"\\{part} " for part in path]
+    return "dut." + ".".join(parts + [member])
+
+
+def write_probes(path, layout, netlists, enable=None, writable=False):
+    """Include file for a bench with the state's size and a task that samples the state.
+    The reference's file also loads it, and the final netlists' file gives the internal
+    scan enable."""
+    lines = [f"// Generated by netsim.py for {' and '.join(str(n) for n in netlists)}", "",
+             f"localparam int STATE_BITS = {layout.bits};", ""]
+    if enable:
+        net, inverted = enable
+        probe = sv_path((net,), "").removesuffix(".")
+        lines += [f"wire scan_enable_internal = {'~' if inverted else ''}{probe};", "",
+                  "task automatic hold_scan_enable_low(input int cycles);",
+                  f"  force {probe} = 1'b{int(inverted)};",
+                  "  repeat (cycles) @(posedge clk);",
+                  "  #0.3;",
+                  f"  release {probe};",
+                  "endtask", ""]
+    lines.append("task automatic read_state(output logic [STATE_BITS-1:0] state);")
+    lines += [f"  state[{offset} +: {width}] = {sv_path(path, member)};" for path, member, width, offset in layout.entries]
+    lines += ["endtask", ""]
+    if writable:
+        lines.append("task automatic write_state(input logic [STATE_BITS-1:0] state);")
+        lines += [f"  {sv_path(path, member)} = state[{offset} +: {width}];"
+                  for path, member, width, offset in layout.entries]
+        lines += ["endtask", ""]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    text = "\n".join(lines)
+    if not Path(path).is_file() or Path(path).read_text() != text:
+        Path(path).write_text(text)
+    return path
+
+
+def scan_enable_net(cells):
+    """The net that carries the internal scan enable to the scan cells, and whether it
+    holds the register's value inverted."""
+    roots = [name for name in cells if name.startswith("u_test_ctrl.scan_enable$")]
+    if len(roots) != 1:
+        raise RunError(f"expected one u_test_ctrl.scan_enable register in the top netlist, found {roots}")
+    loads = {}
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, cell, pin))
+
+    # from QN, which holds the register inverted, through inverters and buffers to the SE pins
+    frontier = [(cells[roots[0]][1]["QN"], True)]
+    seen = set()
+    while frontier:
+        net, inverted = frontier.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        if any(cell.startswith("SDF") and pin == "SE" for _, cell, pin in loads.get(net, [])):
+            return net.lstrip("\\").strip(), inverted
+        for name, cell, pin in loads.get(net, []):
+            if cell.startswith(("INV", "BUF", "HB")) and pin == "A":
+                frontier.append((cells[name][1]["Y"], inverted ^ cell.startswith("INV")))
+    raise RunError(f"no scan enable pin behind {roots[0]}")
+
+
+def swap_gate(netlist, register, out):
+    """Copy of a netlist with the AND2 that drives a register's D made an OR2, for a negative run."""
+    cells = netlist_cells(netlist)
+    if register not in cells:
+        raise RunError(f"no register {register} in {netlist}")
+    drivers = {net: name for name, (_, pins) in cells.items() for pin, net in pins.items() if pin == "Y"}
+    net = cells[register][1].get("D")
+    driver = drivers.get(net)
+    while driver and cells[driver][0].startswith(("BUF", "HB")):
+        driver = drivers.get(cells[driver][1]["A"])
+    if not driver or not cells[driver][0].startswith("AND2x"):
+        raise RunError(f"the D input of {register} is not driven by an AND2 in {netlist}")
+    cell = cells[driver][0]
+    name = driver if IDENTIFIER.fullmatch(driver) else "\\" + driver + " "
+    text = Path(netlist).read_text()
+    found = re.findall(r"^[ \t]*" + re.escape(cell) + r"[ \t]+" + re.escape(name), text, re.M)
+    if len(found) != 1:
+        raise RunError(f"{driver} found {len(found)} times in {netlist}")
+    Path(out).write_text(text.replace(found[0], found[0].replace("AND2x", "OR2x", 1), 1))
+    print(f"netsim scan: {driver} ({cell}), which drives the D input of {register}, made an OR2 in {out}")
+    return out
 
 
 def tie_pin(netlist, instance, pin, out):
@@ -280,8 +487,26 @@ def scan_timing(log, problems):
     return summary
 
 
+def scan_enable_timing(output, problems):
+    """The bench's report of every change of the internal scan enable after reset."""
+    changes = re.findall(r"^NETSIM SCAN ENABLE (rose|fell) at (\S+) ns: (\d+) idle cycles before, "
+                         r"(\d+|no pulse) after$", output, re.M)
+    errors = re.findall(r"^NETSIM SCAN ERROR: .*$", output, re.M)
+    problems += errors
+    if [edge for edge, _, _, _ in changes] != ["rose", "fell", "rose", "fell"]:
+        problems.append(f"internal scan enable changed {len(changes)} times after reset "
+                        f"({' '.join(edge for edge, _, _, _ in changes)}), expected a rise and a fall per shift")
+    if any(after == "no pulse" for _, _, _, after in changes):
+        problems.append("a change of the internal scan enable has no group clock pulse after it")
+    before = sorted({int(b) for _, _, b, _ in changes})
+    after = sorted({int(a) for _, _, _, a in changes if a != "no pulse"})
+    return (f"internal scan enable: {len(changes)} changes, {before} idle cycles before, {after} after "
+            f"(at least 1 and {SETTLE_CYCLES})")
+
+
 def read_scan_log(path):
-    log = {"frames": [], "clocks": {group: [] for group in GROUPS}, "enable": [], "end": None}
+    log = {"frames": [], "clocks": {group: [] for group in GROUPS}, "enable": [], "end": None,
+           "state": None, "unload": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         try:
@@ -291,13 +516,19 @@ def read_scan_log(path):
                 log["clocks"][fields[1]].append(int(fields[2]))
             elif fields[0] == "E":
                 log["enable"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif fields[0] == "S":
+                if not re.fullmatch(r"[01]+", fields[2]):
+                    raise ValueError(fields[2][:20])
+                log["state"] = fields[2][::-1]
+            elif fields[0] == "U":
+                log["unload"] = int(fields[2], 16)
             elif fields[0] == "END":
                 log["end"] = int(fields[1])
             else:
                 raise ValueError(fields[0])
         except (IndexError, KeyError, ValueError):
-            raise RunError(f"{path}:{number}: cannot read '{line}'")
-    if log["end"] is None or len(log["enable"]) != 4:
+            raise RunError(f"{path}:{number}: cannot read '{line[:80]}'")
+    if log["end"] is None or len(log["enable"]) != 4 or log["state"] is None or log["unload"] is None:
         raise RunError(f"{path} ends early")
     return log
 
@@ -311,28 +542,74 @@ def chain_delay(inputs, outputs, minimum_overlap):
     return None, None
 
 
+def capture_reference(work, synth, layout, state, scan_in):
+    """State of the synthesized netlists after one clk edge from a given state."""
+    folder = work / "capture"
+    folder.mkdir(exist_ok=True)
+    library = cell_library(folder, synth)
+    probes = write_probes(folder / "netsim_probes.svh", layout, synth, writable=True)
+    sources = [library] + synth + macro_models() + [HERE / "scan_tb.sv"]
+    image = icarus(folder, "capture", "netsim_capture_tb", sources, headers=[probes])
+
+    (folder / "state.bin").write_text(state[::-1] + "\n")
+    output = run_logged(["vvp", "-n", str(image), f"+state={folder / 'state.bin'}",
+                         f"+captured={folder / 'captured.bin'}", f"+scan_in={scan_in:032x}"],
+                        folder / "run.log", RUN_SECONDS)
+    loaded = re.search(r"^NETSIM CAPTURE LOADED (\d+) bits, (\d+) differ$", output, re.M)
+    pulses = re.search(r"^NETSIM CAPTURE PULSES" + r" (\d+)" * len(GROUPS) + "$", output, re.M)
+    if not loaded or not pulses or not (folder / "captured.bin").is_file():
+        raise RunError(f"no capture result in {folder / 'run.log'}")
+    if int(loaded.group(1)) != layout.bits or int(loaded.group(2)) != 0:
+        raise RunError(f"the reference took {loaded.group(2)} of {loaded.group(1)} loaded bits wrongly")
+    if [int(count) for count in pulses.groups()] != [1] * len(GROUPS):
+        raise RunError(f"the reference's capture edge gave {pulses.groups()} pulses to {', '.join(GROUPS)}")
+    captured = (folder / "captured.bin").read_text().split()[0][::-1]
+    if len(captured) != layout.bits:
+        raise RunError(f"{folder / 'captured.bin'} holds {len(captured)} bits, expected {layout.bits}")
+    return captured
+
+
 def scan(args):
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    lengths = load_chains(args.lane_chains, args.top_chains)
+    lengths, members = load_chains(args.lane_chains, args.top_chains)
     longest = max(lengths.values())
     print(f"netsim scan: {len(lengths)} chains of {min(lengths.values())} to {longest} flops")
 
-    # negative runs: a chain cut at its first flop, or a group gate held shut
+    # The reference is the synthesized netlist of each level, by default beside its final netlist.
     netlists = [args.lane_netlist, args.top_netlist]
-    need(*netlists)
+    synth = [args.lane_synth or str(Path(args.lane_netlist).with_name("1_synth.v")),
+             args.top_synth or str(Path(args.top_netlist).with_name("1_synth.v"))]
+    need(*netlists, *synth)
+
+    # negative runs: a chain cut at its first flop, a group gate held shut, or a gate of the logic changed
     if args.break_chain is not None:
         flop = json.loads(Path(args.lane_chains).read_text())["chains"][args.break_chain]["flops"][0]
         netlists[0] = tie_pin(netlists[0], flop, "SI", work / "lane_broken.v")
     if args.stop_gate:
         gate = TOP_GATE if args.stop_gate == "shift_top" else f"u_test_ctrl.g_lane_gate[{args.stop_gate[-1]}].u_gate"
         netlists[1] = tie_pin(netlists[1], gate, "ENA", work / "top_broken.v")
+    if args.swap_gate:
+        level, _, register = args.swap_gate.partition("/")
+        if level not in ("sju_lane", "sju") or not register:
+            raise RunError(f"--swap-gate takes sju_lane/REGISTER or sju/REGISTER, not {args.swap_gate}")
+        side = 0 if level == "sju_lane" else 1
+        netlists[side] = swap_gate(netlists[side], register, work / f"{level}_swapped.v")
     library = cell_library(work, netlists)
     # The bench watches the top's group clock at its gate.
     if f"\\{TOP_GATE} " not in Path(netlists[1]).read_text():
         raise RunError(f"no clock gate {TOP_GATE} in {netlists[1]}")
+
+    final = {"lane": netlist_cells(netlists[0]), "top": netlist_cells(netlists[1])}
+    reference = {"lane": netlist_cells(synth[0]), "top": netlist_cells(synth[1])}
+    layout = StateLayout(members, final, reference)
+    enable = scan_enable_net(final["top"])
+    print(f"netsim scan: state of {len(layout.scan)} scan cells, {layout.plain} other flip-flops and "
+          f"{layout.macros} macro read registers, {layout.bits} bits")
+    print(f"netsim scan: internal scan enable on net {enable[0]}{' (inverted)' if enable[1] else ''}")
+    probes = write_probes(work / "final" / "netsim_probes.svh", layout, netlists, enable=enable)
     sources = [library] + netlists + macro_models() + [HERE / "scan_tb.sv"]
-    binary = verilate(work, "netsim_scan_tb", sources)
+    binary = verilate(work, "netsim_scan_tb", sources, headers=[probes], optimize=False)
 
     # The first shift loads alternating and random data and is checked all through. The
     # second unloads what the capture pulse took, then checks that the chains still shift.
@@ -340,21 +617,27 @@ def scan(args):
     unloaded = longest + 100
     write_patterns(work / "patterns.hex", loaded + unloaded + 40, alternating=longest // 2, seed=7)
     log_path = work / "scan.log"
-    output = run_logged([str(binary), f"+patterns={work / 'patterns.hex'}", f"+log={log_path}",
-                         f"+frames1={loaded}", f"+frames2={unloaded}"], work / "run.log", RUN_SECONDS)
+    plusargs = [f"+patterns={work / 'patterns.hex'}", f"+log={log_path}", f"+frames1={loaded}", f"+frames2={unloaded}"]
+    if args.enable_late:
+        plusargs.append(f"+enable_late={args.enable_late}")
+    output = run_logged([str(binary)] + plusargs, work / "run.log", RUN_SECONDS)
     if "NETSIM SCAN FAIL" in output or "NETSIM SCAN RAN" not in output:
         line = next((l for l in output.splitlines() if l.startswith("NETSIM SCAN FAIL")), "no end of run")
         raise RunError(line)
     log = read_scan_log(log_path)
+    if len(log["state"]) != layout.bits:
+        raise RunError(f"{log_path}: state of {len(log['state'])} bits, expected {layout.bits}")
 
     problems = []
     for line in scan_timing(log, problems):
         print(f"netsim scan: {line}")
+    print(f"netsim scan: {scan_enable_timing(output, problems)}")
 
     shift_one = [(scan_in, scan_out) for shift, _, scan_in, scan_out in log["frames"] if shift == 1]
     shift_two = [(scan_in, scan_out) for shift, _, scan_in, scan_out in log["frames"] if shift == 2]
-    captured = 0
     chain_problems = []
+    loads = []
+    captured = {}
     for chain in range(CHAINS):
         length = lengths[chain]
         parity = length & 1
@@ -372,7 +655,7 @@ def scan(args):
                                   f"data, chains.json gives {length}")
             continue
 
-        # after the capture: the chain still shifts, and what it unloads is not the loaded data
+        # after the capture the chain still shifts
         inputs_two = [(scan_in >> chain) & 1 for scan_in, _ in shift_two]
         outputs_two = [(scan_out >> chain) & 1 for _, scan_out in shift_two]
         wrong = [f for f in range(length - 1, len(outputs_two))
@@ -380,22 +663,62 @@ def scan(args):
         if wrong:
             chain_problems.append(f"chain {chain}: after the capture, {len(wrong)} wrong bits from frame {wrong[0]}")
             continue
-        joined = inputs + inputs_two
-        shifted_on = [joined[len(inputs) + f - length + 1] ^ parity for f in range(length - 1)]
-        if outputs_two[:length - 1] != shifted_on:
-            captured += 1
+
+        # Every scan cell inverts, so the cell at position p holds the bit given p frames
+        # before the last, inverted on even p. A captured bit leaves through the cells after
+        # it: the last cell's before the first frame of the unload, the others one a frame.
+        for position in range(length):
+            loads.append((chain, position, 1 ^ inputs[-1 - position] ^ (position & 1)))
+        captured[(chain, length - 1)] = (log["unload"] >> chain) & 1
+        for frame in range(length - 1):
+            captured[(chain, length - 2 - frame)] = outputs_two[frame] ^ ((frame + 1) & 1)
 
     problems += chain_problems
     print(f"netsim scan: {CHAINS - len(chain_problems)} of {CHAINS} chains give back their data after the "
           f"length in chains.json, inverted on odd lengths")
-    print(f"netsim scan: {captured} of {CHAINS} chains unload data changed by the capture pulse")
-    if captured == 0 and not chain_problems:
-        problems.append("no chain unloads captured data, so the capture pulse changed nothing")
+
+    # load: every scan cell holds the bit that the patterns put there
+    state = list(log["state"])
+    load_problems = []
+    for chain, position, stored in loads:
+        index = layout.scan[(chain, position)]
+        if layout.bit(log["state"], index) != str(stored):
+            load_problems.append(f"load: chain {chain} position {position} {layout.name(index)} holds "
+                                 f"{1 - int(layout.bit(log['state'], index))}, the patterns give {1 - stored}")
+        state[layout.entries[index][3]] = str(stored)
+    print(f"netsim scan: load: {len(loads) - len(load_problems)} of {len(loads)} scan cells hold the bit "
+          f"that the patterns and chains.json give")
+    problems += load_problems
+
+    # Capture: the reference starts from the loaded state as the patterns give it, with the
+    # final netlist's sequencer, synchronizers and macro read registers as sampled.
+    last_scan_in = shift_one[-1][0] if shift_one else 0
+    expected = capture_reference(work, synth, layout, "".join(state), last_scan_in)
+    unknown = [index for index in layout.scan.values() if expected[layout.entries[index][3]] not in "01"]
+    if unknown:
+        raise RunError(f"the reference leaves {len(unknown)} scan cells unknown after the capture, "
+                       f"first {layout.name(unknown[0])}")
+    capture_problems = []
+    changed = 0
+    for (chain, position), observed in sorted(captured.items()):
+        index = layout.scan[(chain, position)]
+        reference_bit = int(layout.bit(expected, index))
+        changed += observed != int(state[layout.entries[index][3]])
+        if observed != reference_bit:
+            capture_problems.append(f"capture: chain {chain} position {position} {layout.name(index)} unloads "
+                                    f"{1 - observed}, the synthesized netlist captures {1 - reference_bit}")
+    print(f"netsim scan: capture: {len(captured) - len(capture_problems)} of {len(captured)} unloaded bits "
+          f"match the synthesized netlists' capture, {changed} differ from the loaded state")
+    if captured and changed == 0:
+        capture_problems.append("capture: no unloaded bit differs from the loaded state, so the capture pulse changed nothing")
+    problems += capture_problems
+
     if problems:
         for problem in problems[:20]:
             print(f"netsim scan: {problem}")
         raise CheckError(f"{len(problems)} scan problem(s), first: {problems[0]}")
-    return f"{CHAINS} chains, lengths {min(lengths.values())} to {longest} as in chains.json, frame timing as specified"
+    return (f"{CHAINS} chains, lengths {min(lengths.values())} to {longest} as in chains.json, frame and "
+            f"scan enable timing as specified, {len(captured)} captured bits as in the synthesized netlists")
 
 
 # Four-state reset run
@@ -448,8 +771,12 @@ def main():
     command.add_argument("--lane-chains", required=True)
     command.add_argument("--top-chains", required=True)
     command.add_argument("--work", default="build/netsim/scan")
+    command.add_argument("--lane-synth")
+    command.add_argument("--top-synth")
     command.add_argument("--break-chain", type=int)
     command.add_argument("--stop-gate", choices=GROUPS)
+    command.add_argument("--swap-gate")
+    command.add_argument("--enable-late", type=int)
 
     command = commands.add_parser("bist")
     command.add_argument("--work", default="build/netsim/bist")

@@ -1,13 +1,15 @@
-// Scan shift through every chain, driven as a tester would; netsim.py judges the log
+// Scan shift, capture and unload through every chain, driven as a tester would; netsim.py judges the log
 `timescale 1ns/1ps
 
 module netsim_scan_tb;
 
   `include "sju_bench.svh"
+  `include "netsim_probes.svh"
 
   initial test_mode = 1'b1;
 
   localparam int ROWS = 4096;
+  localparam int SETTLE_CYCLES = 8;
 
   logic [127:0] patterns [ROWS];
   string        pattern_file;
@@ -17,13 +19,86 @@ module netsim_scan_tb;
   int           shift = 0;
   int           frames = 0;
   int           frames_wanted [2];
+  int           enable_late = 0;
+
+  // internal scan enable against the group clocks
+  bit      enable_armed = 1'b0;
+  bit      enable_pending = 1'b0;
+  longint  enable_change_ps;
+  longint  last_pulse_ps = -1000000;
+  int      idle_before;
+  string   enable_edge;
+
+  // state of every register, sampled on each falling clk edge before the capture
+  bit                    sampling = 1'b0;
+  bit                    sampled = 1'b0;
+  logic [STATE_BITS-1:0] state_before;
+
+  // $realtime loses its fraction in this cast under Verilator, so it goes through a variable.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // whole clk cycles from one time to a later one, counting a part cycle as whole
+  function automatic int cycles(input longint from_ps, input longint to_ps);
+    return int'((to_ps - from_ps + 999) / 1000);
+  endfunction
+
+  function automatic void group_pulse(input string group);
+    $fdisplay(log_file, "C %s %0t", group, $realtime);
+    if (enable_pending) begin
+      $display("NETSIM SCAN ENABLE %s at %.3f ns: %0d idle cycles before, %0d after", enable_edge,
+               enable_change_ps / 1000.0, idle_before, cycles(enable_change_ps, now_ps()));
+      if (cycles(enable_change_ps, now_ps()) < SETTLE_CYCLES) begin
+        $display("NETSIM SCAN ERROR: internal scan enable %s at %.3f ns and %s pulsed %0d clk cycles later, at %.3f ns, expected at least %0d",
+                 enable_edge, enable_change_ps / 1000.0, group, cycles(enable_change_ps, now_ps()), $realtime,
+                 SETTLE_CYCLES);
+      end
+      enable_pending = 1'b0;
+    end
+    last_pulse_ps = now_ps();
+    if (sampling && group == "shift_top") begin
+      // bit by bit, because Verilator prints at most 8192 bits in one call
+      $fwrite(log_file, "S %0t ", $realtime);
+      for (int i = STATE_BITS - 1; i >= 0; i--) $fwrite(log_file, "%b", state_before[i]);
+      $fwrite(log_file, "\n");
+      sampling = 1'b0;
+      sampled = 1'b1;
+    end
+  endfunction
 
   // group clocks, at the top's gate and at the lanes' pins
-  always @(posedge dut.\u_test_ctrl.u_gate_top .GCLK) $fdisplay(log_file, "C shift_top %0t", $realtime);
-  always @(posedge dut.u_lane0.clk) $fdisplay(log_file, "C shift_lane0 %0t", $realtime);
-  always @(posedge dut.u_lane1.clk) $fdisplay(log_file, "C shift_lane1 %0t", $realtime);
-  always @(posedge dut.u_lane2.clk) $fdisplay(log_file, "C shift_lane2 %0t", $realtime);
-  always @(posedge dut.u_lane3.clk) $fdisplay(log_file, "C shift_lane3 %0t", $realtime);
+  always @(posedge dut.\u_test_ctrl.u_gate_top .GCLK) group_pulse("shift_top");
+  always @(posedge dut.u_lane0.clk) group_pulse("shift_lane0");
+  always @(posedge dut.u_lane1.clk) group_pulse("shift_lane1");
+  always @(posedge dut.u_lane2.clk) group_pulse("shift_lane2");
+  always @(posedge dut.u_lane3.clk) group_pulse("shift_lane3");
+
+  // Every change must be followed by eight clk cycles without a group clock pulse, which
+  // let the enable settle at every scan cell, and must not come in the cycle of a pulse.
+  always @(scan_enable_internal) begin
+    if (enable_armed) begin
+      if (enable_pending) begin
+        $display("NETSIM SCAN ERROR: internal scan enable %s at %.3f ns and changed again at %.3f ns with no group clock pulse between",
+                 enable_edge, enable_change_ps / 1000.0, $realtime);
+      end
+      enable_edge = scan_enable_internal ? "rose" : "fell";
+      enable_change_ps = now_ps();
+      idle_before = cycles(last_pulse_ps, enable_change_ps);
+      enable_pending = 1'b1;
+      if (idle_before < 1) begin
+        $display("NETSIM SCAN ERROR: internal scan enable %s at %.3f ns in the clk cycle of a group clock pulse",
+                 enable_edge, $realtime);
+      end
+      if (!scan_enable_internal && shift == 1 && !sampled) sampling = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (sampling) read_state(state_before);
+  end
 
   // The tester follows scan_frame. In the cycle of a shift_top pulse it takes scan_out,
   // which the top has just shifted, and gives the scan_in bit that lane 3 takes four
@@ -51,6 +126,14 @@ module netsim_scan_tb;
     #0.3;
     scan_en = 1'b1;
     $fdisplay(log_file, "E %0d 1 %0t", number, $realtime);
+
+    // negative run: the internal enable held low too long, as by a late sequencer
+    if (number == 1 && enable_late > 0) begin
+      fork
+        hold_scan_enable_low(enable_late);
+      join_none
+    end
+
     idle = 0;
     while (frames < frames_wanted[number - 1]) begin
       seen = frames;
@@ -76,6 +159,7 @@ module netsim_scan_tb;
       $display("NETSIM SCAN FAIL: +patterns, +log, +frames1 and +frames2 are required");
       $finish;
     end
+    void'($value$plusargs("enable_late=%d", enable_late));
     $readmemh(pattern_file, patterns);
     log_file = $fopen(log_name, "w");
     if (log_file == 0) begin
@@ -88,12 +172,73 @@ module netsim_scan_tb;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
     repeat (10) @(negedge clk);
+    enable_armed = 1'b1;
 
     run_shift(1);
+
+    // The last cell of each chain shows its captured bit before the unload shifts it out.
+    $fdisplay(log_file, "U %0t %h", $realtime, scan_out);
     run_shift(2);
+
+    if (enable_pending) begin
+      $display("NETSIM SCAN ENABLE %s at %.3f ns: %0d idle cycles before, no pulse after", enable_edge,
+               enable_change_ps / 1000.0, idle_before);
+    end
     $fdisplay(log_file, "END %0t", $realtime);
     $fclose(log_file);
     $display("NETSIM SCAN RAN %0d frames", row);
+    $finish;
+  end
+
+endmodule
+
+// Capture of the synthesized netlists from the loaded state, the reference for the unload
+module netsim_capture_tb;
+
+  `include "sju_bench.svh"
+  `include "netsim_probes.svh"
+
+  logic [STATE_BITS-1:0] loaded [1];
+  logic [STATE_BITS-1:0] state;
+  string                 state_file;
+  string                 captured_name;
+  int                    captured_file;
+  int                    pulses [5];
+  int                    differ = 0;
+
+  always @(posedge dut.\u_test_ctrl.u_gate_top .GCLK) pulses[0]++;
+  always @(posedge dut.u_lane0.clk) pulses[1]++;
+  always @(posedge dut.u_lane1.clk) pulses[2]++;
+  always @(posedge dut.u_lane2.clk) pulses[3]++;
+  always @(posedge dut.u_lane3.clk) pulses[4]++;
+
+  initial begin
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    if (!$value$plusargs("state=%s", state_file) || !$value$plusargs("captured=%s", captured_name)
+        || !$value$plusargs("scan_in=%h", scan_in)) begin
+      $display("NETSIM CAPTURE FAIL: +state, +captured and +scan_in are required");
+      $finish;
+    end
+    $readmemb(state_file, loaded);
+
+    // load while clk is low, then the first rising edge at 0.5 ns is the capture
+    #0.1;
+    write_state(loaded[0]);
+    #0.1;
+    read_state(state);
+    for (int i = 0; i < STATE_BITS; i++) begin
+      if (state[i] !== loaded[0][i]) differ++;
+    end
+    $display("NETSIM CAPTURE LOADED %0d bits, %0d differ", STATE_BITS, differ);
+    @(posedge clk);
+    #0.2;
+    read_state(state);
+    $display("NETSIM CAPTURE PULSES %0d %0d %0d %0d %0d", pulses[0], pulses[1], pulses[2], pulses[3], pulses[4]);
+    captured_file = $fopen(captured_name, "w");
+    $fdisplay(captured_file, "%b", state);
+    $fclose(captured_file);
     $finish;
   end
 
