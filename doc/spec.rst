@@ -295,11 +295,41 @@ generator that assumes one capture edge does not expect. With one common
 pulse, capture paths are the functional paths and their hold is the
 functional hold of ``clk``.
 
+During shift and capture the tester holds every functional input at a fixed
+value and does not strobe the functional outputs. In shift it may change the
+functional inputs only at a frame's start, together with the scan pins, so the
+shift constraints count them from ``shift_top``. The netlist scan simulation
+holds them idle: ``desc_valid``, ``m_axi_arready``, ``m_axi_rvalid`` and the
+AXI4-Lite valid inputs low, every data, address, ID and response input at
+zero, ``joinK_ready``, ``s_axil_bready`` and ``s_axil_rready`` high, both
+resets high and ``mbist_en`` low, with ``clk`` and ``lite_clk`` running. The
+capture pulse loads the input registers from these values, so a pattern
+generator must be given them as constraints. The last flip-flop of each chain
+shows its captured bit on ``scan_out`` from the capture pulse until the first
+``shift_top`` pulse of the next shift, so the tester strobes ``scan_out`` once
+in that window and then once a frame.
+
+Capture needs no timing mode of its own. The capture pulse is one ``clk`` edge
+that reaches all five groups through the same gates and trees as in functional
+operation, with the internal scan enable low at every scan cell and clock gate,
+as the func mode holds it. Hold at capture is therefore the functional hold of
+``clk``, which the func mode checks at the fast corner, and setup has more room
+than in functional operation, because every capture path was last launched by
+a shift pulse at least nine cycles earlier. The netlist scan simulation checks
+the protocol behind this: after each change of the internal scan enable eight
+``clk`` cycles pass before any group pulses, and every bit that the capture
+loads is unloaded and compared with the capture of the synthesized netlists
+from the same load (29,715 bits on runs r10 and r11). One part is not covered.
+In test mode the lite clock multiplexer clocks the register file's 90 scan
+cells from the top's group clock instead of ``lite_clk``, so their paths at
+capture are timed in neither mode.
+
 Stitching
 ~~~~~~~~~
 
-The chains are stitched on the placed database of each level. A lane has 6,601
-scan flip-flops, so its 128 segments hold 51 or 52. The top's 3,341 are cut
+The chains are stitched on the placed database of each level. A lane has 6,594
+scan flip-flops (run r10), so its 128 segments hold 51 or 52. The top's 3,339
+(run r11) are cut
 into segments of 24 to 29, sized so that every whole chain (four lane segments
 and one top segment) holds 232 or 233 flip-flops. Within a level the
 flip-flops are ordered along a serpentine through 1.08 um bands of the core,
