@@ -64,5 +64,58 @@ proc read_db {args} {
   flow_read_db {*}$args
   swap_memory_edge_obstructions
 }
+
+# Port registers on the routed clock
+# The tree stage balances the port registers on placement estimates, and routing moved
+# some of them: u_axi_read.read_pointer[1] read +37.3 ps against the port registers' mean
+# at the tree stage and +57.6 ps at SS once routed (run r11, limit 50). After its edits
+# the first round moves every port register more than its clock's tolerance (half the
+# limit) after the mean one level up the tree, as the tree stage does, so that its clock
+# comes a buffer earlier. Those of run r11 had 48 to 75 ps of setup slack, which the move
+# takes about 40 ps of. The moved registers' nets are routed with the rest, and the second
+# round repairs on their extracted wires.
+source $::env(FLOW_DIR)/clock_join.tcl
+source $::env(FLOW_DIR)/top_clocks.tcl
+
+proc lift_late_routed_port_registers {} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst eco_lift_[expr {$count + 1}]] ne "NULL"} {
+    incr count
+  }
+  sta::worst_slack_cmd max
+  foreach {clock tolerance_ps ports} [port_groups] {
+    set pins [lsort -unique [group_register_pins $ports]]
+    set mean [mean_arrival $pins]
+    set leaves {}
+    foreach pin $pins {
+      set offset [expr {[pin_arrival $pin] - $mean}]
+      if {$offset > $tolerance_ps} {
+        puts [format "%s port register %s at %+.1f ps" $clock [get_full_name $pin] $offset]
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    dict for {leaf late} $leaves {
+      if {[lift_registers [$block findNet $leaf] $late eco_lift_[expr {$count + 1}]]} {
+        incr count
+        puts "$clock: [llength $late] port registers of $leaf lifted"
+      } else {
+        puts "$clock: [llength $late] port registers of $leaf stay, no level above"
+      }
+    }
+    puts [format "%s: %d port registers, mean %.1f ps" $clock [llength $pins] $mean]
+  }
+}
+
+# flow/eco.tcl legalises the new cells once, after its edits.
+rename detailed_placement flow_detailed_placement
+proc detailed_placement {args} {
+  if {![info exists ::routed_port_registers_lifted]} {
+    set ::routed_port_registers_lifted 1
+    lift_late_routed_port_registers
+  }
+  flow_detailed_placement {*}$args
+}
+
 source $::env(FLOW_DIR)/eco_top_repair.tcl
 source $::env(FLOW_DIR)/eco.tcl

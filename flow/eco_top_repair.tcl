@@ -12,18 +12,25 @@
 
 set eco_wire_capacitance_scale 1.5
 
-rename repair_design flow_repair_design
-proc repair_design {args} {
+proc estimate_changed_nets {} {
   # The estimator keeps ohm and farad per metre; set_wire_rc takes the libraries' kohm and
   # fF per micron.
   set scene [sta::cmd_scene]
-  set resistance [expr {[est::wire_signal_resistance $scene] / 1e9}]
-  set capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9 * $::eco_wire_capacitance_scale}]
+  if {![info exists ::eco_wire_rc]} {
+    set ::eco_wire_rc [list [expr {[est::wire_signal_resistance $scene] / 1e9}] \
+      [expr {[est::wire_signal_capacitance $scene] * 1e9 * $::eco_wire_capacitance_scale}]]
+  }
+  lassign $::eco_wire_rc resistance capacitance
   set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-  puts [format "new nets estimated at %.4f kohm and %.4f fF a micron" $resistance $capacitance]
+  puts [format "changed nets estimated at %.4f kohm and %.4f fF a micron" $resistance $capacitance]
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
+}
+
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  estimate_changed_nets
   flow_repair_design {*}$args
 }
