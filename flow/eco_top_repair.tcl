@@ -8,8 +8,13 @@
 # again over the estimates, so that only the nets that an edit changes keep estimates.
 # Over 400 routed nets of the top longer than 60 um (run r11), the extracted wire was 1.22
 # times the placement estimate at the median and 1.53 times at the 90th percentile, so the
-# estimates take 1.5 times the platform's signal wire capacitance.
+# estimates take 1.5 times the platform's signal wire capacitance. The estimate's slew of a
+# long wire is low too: on a 155 um wire down the channel beside lane 0 it read 305 ps at
+# SS with 1.23 times the extracted capacitance and the extracted resistance, against 397 ps
+# extracted, after the first round of a trial on run r11's routed database had put a
+# single BUFx16f at its north end. With 1.5 times the resistance as well it reads 447 ps.
 
+set eco_wire_resistance_scale 1.5
 set eco_wire_capacitance_scale 1.5
 
 proc estimate_changed_nets {} {
@@ -17,7 +22,7 @@ proc estimate_changed_nets {} {
   # fF per micron.
   set scene [sta::cmd_scene]
   if {![info exists ::eco_wire_rc]} {
-    set ::eco_wire_rc [list [expr {[est::wire_signal_resistance $scene] / 1e9}] \
+    set ::eco_wire_rc [list [expr {[est::wire_signal_resistance $scene] / 1e9 * $::eco_wire_resistance_scale}] \
       [expr {[est::wire_signal_capacitance $scene] * 1e9 * $::eco_wire_capacitance_scale}]]
   }
   lassign $::eco_wire_rc resistance capacitance
