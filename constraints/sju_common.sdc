@@ -87,24 +87,18 @@ if {![info exists flow_scan_free]} {
   set_false_path -through $scan_enable_pin
 }
 
-# Lane outputs into top registers
-# The lanes' timing views read these paths 16 to 23 ps later at FF than flat timing of
-# both netlists does (run r11, after the views' own error was mended): the view's clock
-# pin is one lumped load, the lane's clock input net is timed from an ideal edge, and
-# each arc keeps only the late arrival. So the flow repairs the hold of every top
-# register that a lane's functional output reaches with 24 ps more uncertainty. Sign-off
-# reads the constraints without it.
+# Lane outputs
+# The lanes' timing views read the paths from their outputs into top registers 16 to 23 ps
+# later at FF than flat timing of both netlists does (run r11, after the views' own error
+# was mended): the view's clock pin is one lumped load, the lane's clock input net is
+# timed from an ideal edge, and each arc keeps only the late arrival. So the flow counts
+# the lanes' arcs early at 0.875 in place of 0.95, which is 23 ps on the 308 ps from a
+# lane's clock pin to its request outputs at FF, and repairs their hold against that.
+# Sign-off reads the constraints without it. A hold uncertainty on the receiving
+# registers instead gave 791 more hold buffers at the tree stage (run r12's first try),
+# most of them on the registers' scan inputs.
 if {[info exists flow_scan_free]} {
-  set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
-  set lane_outputs [lsearch -all -inline -not -glob [lmap pin $lane_outputs {get_full_name $pin}] */scan_out*]
-  set lane_capture {}
-  foreach end [get_fanout -from [get_pins $lane_outputs] -endpoints_only -flat] {
-    if {[get_property $end is_port]} {
-      continue
-    }
-    lappend lane_capture {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
-  }
-  set_clock_uncertainty -hold 34 $lane_capture
+  set_timing_derate -early 0.875 -cell_delay [get_cells u_lane*]
 }
 
 # drivers and loads
