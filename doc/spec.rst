@@ -861,3 +861,44 @@ The macros' typical-only views ask 50 ps of hold at every corner on some
 clock pins join the register tree after it is built and are aimed about 40 ps
 ahead of the registers that drive them, which their short input paths afford.
 The hold buffers that remain count against the 8% target.
+
+Lane views and the top's margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is timed with the lanes' Liberty views, which ``flow/abstract.tcl``
+writes from the routed lane, one corner a session and from constraints
+without a driving cell. Three points of the views were found by flat timing
+and by the top's checks of run r11, and are handled as follows from run r12 on.
+
+- ``mbist_en`` is a constant of each mode, and the lane's constraints hold it.
+  The view still keeps its arcs, so that the top times the path from its BIST
+  mode register into the pin. Without them flat timing read -35.3 ps at SS on
+  that path, which neither level's sign-off saw.
+- The view gives every pin the kit's default slew limit of its corner (320 ps).
+  Without it the top drove lane 0's ``mbist_en``, a 20.5 fF pin, with 902 ps
+  of slew, and 146 lane pins read over 320 ps at FF, none of them flagged.
+- The view is written before anything times the lane. Timed first, with the
+  constraints' 5 fF output loads, every clock-to-output arc came out 6 to 19
+  ps slow, which hid hold at the top.
+
+What remains is a difference of method. At FF the views read the paths from
+a lane's outputs into the top's registers 16 to 23 ps later than flat timing
+of both netlists: the view's clock pin is one lumped load, the lane's clock
+input net is timed from an ideal edge, and each arc keeps only the late
+arrival. The top's flow therefore counts the lanes' arcs early at 0.875 in
+place of 0.95, which is 23 ps on the 308 ps from a lane's clock pin to its
+request outputs at FF, and repairs hold against that. Sign-off reads the
+constraints without it, and flat timing is the check of these paths. On the
+lanes' inputs the views are optimistic at SS by 24 to 98 ps (the lane's
+input slew and its internal derate are not in a scalar constraint), so flat
+timing also stays the check of every path into a lane.
+
+The top's ECO repairs on extracted parasitics, which only the routed nets
+have. The nets that an edit makes are estimated from placement at 1.5 times
+the platform's wire resistance and capacitance: over 400 routed nets of the
+top longer than 60 um the extracted wire was 1.22 times the estimate at the
+median and 1.53 times at the 90th percentile, and the estimate's slew on a
+155 um channel wire read 305 ps against 397 ps extracted. After its edits the
+first ECO round also moves every port register that the routed clock puts
+more than 25 ps after its clock's mean one level up the tree (run r11 left
+``u_axi_read.read_pointer[1]`` 57.6 ps after it at SS, limit 50).
