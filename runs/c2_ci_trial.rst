@@ -58,3 +58,9 @@ ten threads (``place_sju_lane`` 623 s, ``checks_sju`` 356 s).
 A tenth trial on a clean clone of commit 49b4e60, with run r11's records,
 passed 8 of 8 in 10 minutes 7 seconds while the machine was otherwise idle
 (``place_sju_lane`` 554 s, ``checks_sju`` 300 s).
+
+An eleventh trial on a clean clone of commit 142270e, with the lane views'
+slew limits and ``mbist_en`` arcs, the top's new constraints, the hand-off
+flow and the netlist capture compare, passed 8 of 8 in 15 minutes 17 seconds
+while the top of run r12 ran its sign-off and a second top routed on ten
+threads (``place_sju_lane`` 840 s, ``checks_sju`` 539 s).
