@@ -214,14 +214,14 @@ STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_sju_7_cts := flow/top_clocks.tcl
 STAGE_SCRIPTS_sju_8_route := flow/route_top.tcl flow/memory_edges.tcl
-STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl flow/eco_top_round2.tcl flow/eco_top_repair.tcl flow/clock_join.tcl \
-  flow/top_clocks.tcl
+STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl flow/eco_top_round2.tcl flow/eco_top_round3.tcl flow/eco_top_repair.tcl \
+  flow/clock_join.tcl flow/top_clocks.tcl
 # The top's route and ECO stages run flow/detail_route.tcl and flow/eco.tcl through
 # wrappers of their own
 ROUTE_SCRIPT_sju := flow/route_top.tcl
 ECO_SCRIPT_sju := flow/eco_top.tcl
-# and a second round on the first round's database
-ECO_ROUND2_SCRIPT_sju := flow/eco_top_round2.tcl
+# and further rounds, each on the database of the round before
+ECO_ROUND_SCRIPTS_sju := flow/eco_top_round2.tcl flow/eco_top_round3.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
 STAGE_SCRIPTS_8_eco    := flow/eco.tcl flow/load_corners.tcl
@@ -266,8 +266,8 @@ $(1)/8_route.odb: $(1)/8_grt.odb $(1)/stamps/8_route
 $(1)/8_eco.odb: $(1)/8_route.odb $(1)/stamps/8_eco
 	$$(call run,$(1)/logs/8_eco.log, \
 	  LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(or $$(ECO_SCRIPT_$(2)),flow/eco.tcl) \
-	  $$(if $$(ECO_ROUND2_SCRIPT_$(2)),&& LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) THREADS=$$(ROUTE_THREADS) \
-	    $$(OPENROAD) $$(ECO_ROUND2_SCRIPT_$(2))))
+	  $$(foreach round,$$(ECO_ROUND_SCRIPTS_$(2)),&& LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$($(3)) $(5) THREADS=$$(ROUTE_THREADS) \
+	    $$(OPENROAD) $$(round)))
 
 $(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/8_eco.odb $(1)/stamps/9_final
 	$$(call run,$(1)/logs/9_final.log, \

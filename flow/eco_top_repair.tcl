@@ -39,3 +39,21 @@ proc repair_design {args} {
   estimate_changed_nets
   flow_repair_design {*}$args
 }
+
+# A later round reads the database of the round before, and keeps that round's reports
+# under the given prefix.
+proc follow_previous_round {prefix} {
+  set reports_dir $::env(LEVEL_DIR)/reports
+  foreach name {eco_before.txt eco_after.txt eco_route_drc.rpt eco_congestion.rpt} {
+    if {[file exists $reports_dir/$name]} {
+      file copy -force $reports_dir/$name $reports_dir/${prefix}_$name
+    }
+  }
+  rename ::read_db ::flow_read_db
+  proc ::read_db {path} {
+    if {[file tail $path] ne "8_route.odb"} {
+      error "unexpected database $path"
+    }
+    flow_read_db [file join [file dirname $path] 8_eco.odb]
+  }
+}

@@ -12,22 +12,6 @@
 # uncertainty: flow/eco.tcl then repairs every hold path within 6 ps (its own margin of
 # 3 ps on top), at most 1% of the cells in buffers.
 
-set reports_dir $::env(LEVEL_DIR)/reports
-foreach name {eco_before.txt eco_after.txt eco_route_drc.rpt eco_congestion.rpt} {
-  if {[file exists $reports_dir/$name]} {
-    file copy -force $reports_dir/$name $reports_dir/round1_$name
-  }
-}
-
-# flow/eco.tcl reads the route stage's database; this round reads the first round's.
-rename read_db flow_read_db
-proc read_db {path} {
-  if {[file tail $path] ne "8_route.odb"} {
-    error "unexpected database $path"
-  }
-  flow_read_db [file join [file dirname $path] 8_eco.odb]
-}
-
 # flow/eco.tcl sets the cells it may not use right after reading the constraints; the
 # hold uncertainty grows there, ahead of extraction and every check.
 set eco_extra_hold_ps 3
@@ -45,4 +29,5 @@ proc set_dont_use {args} {
   puts "hold uncertainty of every clock: $uncertainty ps"
 }
 source $::env(FLOW_DIR)/eco_top_repair.tcl
+follow_previous_round round1
 source $::env(FLOW_DIR)/eco.tcl
