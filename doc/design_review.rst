@@ -38,8 +38,14 @@ First review
        from per-leaf counters in the group stage.
      - ``edges``: every group of all 16 leaves is timed from its last R beat
        to the port against the interface's bound of 24 cycles, and the run
-       fails if none is timed. The lane's own bound of 11 cycles from a
-       prefetch read is not asserted yet (see Checks being added).
+       fails if none is timed. ``make bench-probes`` (all twelve runs on the
+       RTL, and on run r10's lane and run r11's top netlists): every
+       uncontended group is timed from its prefetch read against the bound
+       of 11 cycles, and the fastest must take the pipeline's eight
+       (``edges`` and ``intersect`` time 24 and 19 groups of all 16 leaves,
+       all at 8 cycles). ``make latency-bad``: one added output stage fails
+       at 9 cycles, four fail the bound at 12. Sign-off's bench may not reach
+       inside the design, so these probes run outside it, in CI.
    * - O2
      - A ``join_ready`` first captured in a flop learns of an acceptance a
        cycle late and repeats the beat, or halves the rate (2,000 against
@@ -223,8 +229,13 @@ Second review
      - ``shift`` (frames and return to functional operation). ``make
        netsim-scan`` checks that exactly one capture pulse reaches every
        group, nine ``clk`` edges after the last ``shift_lane3`` pulse, and
-       that the chains unload changed data, but compares no captured value
-       with a model (see Checks being added).
+       that the chains unload changed data. Since a8ad744 it also compares
+       all 29,715 captured bits with the synthesized netlists' capture from
+       the same load, and holds the internal scan enable eight cycles after
+       each change; ``make netsim-scan-bad`` fails on a netlist with one AND2
+       made an OR2 and on an enable raised four cycles early. The register
+       file's capture paths, clocked through the lite multiplexer in test
+       mode, are timed in neither mode (doc/spec.rst, Scan and capture).
    * - S3
      - After a read error ended a fiber, its remaining beats arrived after
        the next job had set up the same leaf, and were merged into it.
@@ -254,34 +265,34 @@ Second review
      - ``LEAF_DEPTH`` is 4 or 5 only.
      - ``leafrun`` (each leaf's run from prefetched blocks, one beat a cycle).
 
-Checks being added
-------------------
+Static lane pins
+----------------
 
-.. important::
-
-   These checks are being written and have not run on any build yet. Until
-   they land, the findings that they back are covered only as the tables
-   above say.
+The lane's constraints hold two inputs by case analysis, ``mbist_en`` and
+``scan_en``. ``make bench-probes`` watches both at every lane in every run,
+on the RTL and the netlists, and ``make static-pins-bad`` shows each check
+failing on a forced change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 15 45 40
 
-   * - Check
-     - Backs
-     - What it adds
-   * - 11-cycle bound (``make latency-bad``, bench assertion)
-     - O1, B2
-     - An assertion of the lane's own bound from a prefetch read to the
-       lane's output, and a negative run that must fail.
-   * - Lane static pins change only in reset (``make static-pins-bad``,
-       bench assertion)
-     - the lane constraints' case analysis on ``mbist_en``
-     - The proof that flat timing's setup miss into lane 0's ``mbist_en``
-       (-35.3 ps at SS in run r11) is on a static path, and a negative run
-       that must fail.
-   * - Capture compare in the netlist scan simulation (``make
-       netsim-scan-bad``)
-     - S2, L1
-     - Each captured value compared with the value that the loaded pattern
-       gives, and a negative run that must fail.
+   * - Pin
+     - Finding
+     - Covered by
+   * - ``mbist_en``
+     - Not static in BIST: the top loads it on the edge that releases the
+       lanes' reset, so a lane's first edge out of reset takes it one cycle
+       later. Flat timing read -35.3 ps at SS on that path in run r11. The
+       lane's constraints still hold it, so its own sign-off does not time it,
+       but its timing views keep its arcs since run r12, the top times the
+       path, and flat timing passes it (+8.2 ps at SS in run r12 after the
+       third ECO round). The probe prints the change at the reset release as
+       a listed miss; a fix that loads the register only in reset was tried
+       in a scratch copy and is not in the frozen RTL.
+     - ``make bench-probes``, ``make static-pins-bad``, flat timing
+   * - ``scan_en``
+     - Changes in shift, outside reset. The case analysis relies on no lane
+       clock edge within eight cycles of a change: 32 changes, fewest eight
+       cycles.
+     - ``make bench-probes``, ``make static-pins-bad``

@@ -13,14 +13,14 @@ endef
 
 # The sign-off checks of the two levels and the lane's flow use separate output
 # folders, so they run side by side; each flow stage keeps its own thread count.
-CI_STEPS := ci-checks-sju ci-checks-sju-lane ci-flow-lane ci-flow-top ci-floorplan-rejects
+CI_STEPS := ci-checks-sju ci-checks-sju-lane ci-flow-lane ci-flow-top ci-floorplan-rejects ci-bench-probes
 .PHONY: ci ci-start $(CI_STEPS)
 
 ci: ci-start
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS) || true
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	  echo; sort -k2 $(CI_DIR)/results; echo "$$passed passed, $$failed failed"; \
-	  test $$failed -eq 0 && test $$passed -eq 8
+	  test $$failed -eq 0 && test $$passed -eq 11
 
 ci-start:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
@@ -48,3 +48,10 @@ ci-floorplan-rejects:
 	  status=$$?; cat $(CI_DIR)/floorplan_bad.out; test $$status -eq 1 && \
 	  grep -q '^FAIL macro_orientation: .*u_rf_a.u_macro R90' $(CI_DIR)/floorplan_bad.out && \
 	  grep -q '^FAIL pin_sides: .*join_valid on north' $(CI_DIR)/floorplan_bad.out)
+
+# The bench's probes inside the design (the 11-cycle bound, the lanes' static pins), which
+# sign-off's bench may not carry, with their negative runs
+ci-bench-probes:
+	$(call ci_step,bench_probes,$(MAKE) --no-print-directory bench-probes)
+	$(call ci_step,latency_bad,$(MAKE) --no-print-directory latency-bad)
+	$(call ci_step,static_pins_bad,$(MAKE) --no-print-directory static-pins-bad)

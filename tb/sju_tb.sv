@@ -12,6 +12,8 @@ module sju_tb;
 
   // bounds of the specification
   localparam int GROUP_LATENCY = 24;
+  localparam int PREFETCH_PIPELINE = 8;
+  localparam int PREFETCH_LATENCY = 11;
   localparam int LITE_TIMEOUT = 64;
   localparam int AR_PEAK = 6;
   localparam int AR_PEAK_WINDOW = 7;
@@ -198,6 +200,7 @@ module sju_tb;
   int           fiber_blocks [0:MAX_DESC-1];
   int           fiber_required [0:MAX_DESC-1];
   int           fiber_next [0:MAX_DESC-1];
+  bit           fiber_clean [0:MAX_DESC-1];
   int           lane_required_left [0:MAX_JOBS-1][4];
   int           required_left = 0;
   int           current_job [4];
@@ -273,6 +276,38 @@ module sju_tb;
   longint       run_edge [4][$];
   bit           run_group [4][$];
 
+  // The prefetch latency and the lanes' static pins are seen only through the
+  // probes of tb/sju_tb_probes.sv, which bind into the design. Sign-off's bench
+  // may not reach inside the design, so only the project's own runs compile them.
+`ifdef SJU_TB_PROBES
+  localparam bit PROBES = 1'b1;
+`else
+  localparam bit PROBES = 1'b0;
+`endif
+
+  // For each leaf of a lane's current job: its fiber's coordinates, the read
+  // edge of each as the probes saw it, the next one a read may fetch, and the
+  // next one the pipeline model takes
+  logic [31:0]  leaf_coord [4][16][$];
+  longint       leaf_read [4][16][$];
+  int           leaf_fetched [4][16];
+  int           leaf_merged [4][16];
+  bit           lane_timed [4];
+  longint       lane_next_start [4];
+
+  // prefetch latency and static pin results
+  int           prefetch_timed = 0;
+  int           prefetch_full_groups = 0;
+  int           prefetch_contended = 0;
+  int           prefetch_untimed_jobs = 0;
+  int           prefetch_error_jobs = 0;
+  longint       prefetch_fastest = 0;
+  longint       prefetch_slowest = 0;
+  longint       prefetch_contended_worst = 0;
+  int           prefetch_required = 1;
+  int           prefetch_full_required = 0;
+  int           static_misses = 0;
+
   bit     verbose = 1'b0;
   bit     traffic_checks = 1'b1;
   bit     check_latency = 1'b0;
@@ -307,6 +342,10 @@ module sju_tb;
     end
     half_ns = period_ns / 2.0;
     quarter_ns = period_ns / 4.0;
+`ifdef SJU_TB_PROBES
+    sju_tb_probe::period_ns = period_ns;
+    sju_tb_probe::half_ns = half_ns;
+`endif
     clocks_on = 1'b1;
     forever begin
       #(half_ns);
@@ -380,6 +419,7 @@ module sju_tb;
     previous = '0;
     data = '0;
     fiber_required[fiber] = fiber_blocks[fiber];
+    fiber_clean[fiber] = 1'b0;
     for (index = 0; index < fiber_length[fiber]; index++) begin
       word = fiber_offset[fiber] + index;
       block = word / 8;
@@ -405,6 +445,7 @@ module sju_tb;
       previous = coord;
       case_elements++;
     end
+    fiber_clean[fiber] = 1'b1;
   endfunction
 
   function automatic void reset_case_state();
@@ -511,6 +552,7 @@ module sju_tb;
       fiber_next[i] = 0;
       fiber_blocks[i] = 0;
       fiber_required[i] = 0;
+      fiber_clean[i] = 1'b1;
       if (descriptor[64] && top > 64'h1_0000_0000_0000) begin
         case_range_fibers++;
         fiber_length[i] = 0;
@@ -581,6 +623,7 @@ module sju_tb;
     $display("case %s: %0d jobs, %0d memory blocks, %0d reads listed, %0d beats expected",
              name, job_count, mem_total, read_total, exp_total);
     desc_limit = desc_total;
+    for (int k = 0; k < 4; k++) prefetch_job_start(k, 0);
     case_loaded = 1'b1;
   endtask
 
@@ -828,6 +871,213 @@ module sju_tb;
     run_jobs++;
   endfunction
 
+  // prefetch latency
+  function automatic logic [31:0] fiber_coord(input int fiber, input int index);
+    int          word;
+    logic [47:0] address;
+    word = fiber_offset[fiber] + index;
+    address = fiber_first[fiber] + 48'(32 * (word / 8));
+    if (!mem_index.exists(address)) return '0;
+    return mem_words[mem_index[address]][32 * (word % 8) +: 32];
+  endfunction
+
+  function automatic void prefetch_job_start(input int lane, input longint first_start);
+    int job;
+    int fiber;
+
+    job = stream_job[lane];
+    lane_timed[lane] = PROBES && job < job_count;
+    lane_next_start[lane] = first_start;
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      leaf_coord[lane][leaf].delete();
+      leaf_read[lane][leaf].delete();
+      leaf_fetched[lane][leaf] = 0;
+      leaf_merged[lane][leaf] = 0;
+      if (!lane_timed[lane]) continue;
+      fiber = job * 64 + lane * 16 + leaf;
+      if (!fiber_clean[fiber] && lane_timed[lane]) begin
+        lane_timed[lane] = 1'b0;
+        prefetch_error_jobs++;
+      end
+      for (int index = 0; index < fiber_length[fiber]; index++) begin
+        leaf_coord[lane][leaf].push_back(fiber_coord(fiber, index));
+        leaf_read[lane][leaf].push_back(-1);
+      end
+    end
+  endfunction
+
+  // Each read returns a pair of words in fiber order, and either word may lie
+  // outside the fiber (ahead of its first coordinate or past its last).
+  function automatic void take_reads();
+`ifdef SJU_TB_PROBES
+    sju_tb_probe::read_t record;
+    logic [31:0]         word;
+    int                  lane;
+    int                  leaf;
+    int                  index;
+
+    while (sju_tb_probe::reads.size() > 0) begin
+      record = sju_tb_probe::reads.pop_front();
+      if (!case_loaded || !traffic_checks) continue;
+      lane = int'(record.lane);
+      leaf = int'(record.leaf);
+      for (int half = 0; half < 2; half++) begin
+        word = record.words[32 * half +: 32];
+        index = leaf_fetched[lane][leaf];
+        if (index < leaf_coord[lane][leaf].size() && leaf_coord[lane][leaf][index] == word) begin
+          leaf_read[lane][leaf][index] = record.read_edge;
+          leaf_fetched[lane][leaf]++;
+        end
+      end
+    end
+`endif
+  endfunction
+
+  // what the tree waits for in this leaf before it takes the leaf's next coordinate
+  function automatic longint leaf_known(input int lane, input int leaf);
+    int length;
+    length = leaf_coord[lane][leaf].size();
+    if (length == 0) return 0;
+    if (leaf_merged[lane][leaf] < length) return leaf_read[lane][leaf][leaf_merged[lane][leaf]];
+    return leaf_read[lane][leaf][length - 1];
+  endfunction
+
+  // A group's prefetch latency runs from the read of the prefetch memories (the
+  // lane pipeline's cycle 0) to the cycle in which the lane presents it. The
+  // group waits for the read of its coordinate in every leaf of its mask, and
+  // in every other active leaf for the read of that leaf's next larger
+  // coordinate (or its last one), because the tree decides only when every
+  // head is known. The latest of these reads starts the group. It is
+  // uncontended when a pipeline that takes one coordinate a cycle, dropped
+  // ones included, would start it at that read, and no beat ahead of it was
+  // taken late. Every uncontended group must meet the bound, and the fastest
+  // must show the pipeline's eight cycles.
+  function automatic void prefetch_group(input int lane, input logic [303:0] beat, input longint present,
+                                         input longint taken);
+    logic [31:0] coord;
+    logic [31:0] next;
+    logic [15:0] members;
+    bit          found;
+    longint      known;
+    longint      ready;
+    longint      start;
+    longint      group_ready;
+    longint      group_start;
+    longint      latency;
+
+    if (!lane_timed[lane]) return;
+    coord = beat[31:0];
+    group_ready = -1;
+    group_start = -1;
+    members = '0;
+
+    // the lane's coordinates up to this group, smallest first
+    forever begin
+      found = 1'b0;
+      next = '0;
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        if (leaf_merged[lane][leaf] < leaf_coord[lane][leaf].size()
+            && (!found || leaf_coord[lane][leaf][leaf_merged[lane][leaf]] < next)) begin
+          next = leaf_coord[lane][leaf][leaf_merged[lane][leaf]];
+          found = 1'b1;
+        end
+      end
+      if (!found || next > coord) break;
+      ready = 0;
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        known = leaf_known(lane, leaf);
+        if (known < 0) begin
+          lane_timed[lane] = 1'b0;
+          prefetch_untimed_jobs++;
+          if (verbose) $display("join%0d: coordinate %0d waits on leaf %0d, whose read was not seen", lane, next, leaf);
+          return;
+        end
+        if (known > ready) ready = known;
+      end
+      start = ready > lane_next_start[lane] ? ready : lane_next_start[lane];
+      lane_next_start[lane] = start + 1;
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        if (leaf_merged[lane][leaf] < leaf_coord[lane][leaf].size() && leaf_coord[lane][leaf][leaf_merged[lane][leaf]] == next) begin
+          if (next == coord) members[leaf] = 1'b1;
+          leaf_merged[lane][leaf]++;
+        end
+      end
+      if (next == coord) begin
+        group_ready = ready;
+        group_start = start;
+        break;
+      end
+    end
+
+    // a group that the leaves do not hold is reported by the beat check
+    if (group_ready < 0 || members != beat[47:32]) begin
+      lane_timed[lane] = 1'b0;
+      prefetch_untimed_jobs++;
+      return;
+    end
+
+    latency = present - group_ready + 1;
+    if (group_start == group_ready) begin
+      if (prefetch_timed == 0 || latency < prefetch_fastest) prefetch_fastest = latency;
+      if (latency > prefetch_slowest) prefetch_slowest = latency;
+      prefetch_timed++;
+      if (members == 16'hFFFF) prefetch_full_groups++;
+      if (latency > longint'(PREFETCH_LATENCY)) begin
+        fail($sformatf("join%0d: uncontended group %0d mask %04h reached the output %0d cycles after its prefetch read at edge %0d, the bound is %0d",
+                       lane, coord, members, latency, group_ready, PREFETCH_LATENCY));
+      end
+    end else begin
+      prefetch_contended++;
+      if (latency > prefetch_contended_worst) prefetch_contended_worst = latency;
+    end
+    prefetch_taken(lane, taken);
+  endfunction
+
+  // No later beat can be presented before the edge at which this one is taken.
+  function automatic void prefetch_taken(input int lane, input longint taken);
+    if (taken - longint'(PREFETCH_PIPELINE - 1) > lane_next_start[lane]) lane_next_start[lane] = taken - longint'(PREFETCH_PIPELINE - 1);
+  endfunction
+
+  function automatic void prefetch_summary();
+    if (!PROBES) return;
+    $display("prefetch latency: %0d uncontended groups timed (%0d of all 16 leaves), fastest %0d and slowest %0d cycles from the read, bound %0d; %0d contended groups, worst %0d; %0d lane jobs with a read or order error and %0d with an unmatched read left untimed",
+             prefetch_timed, prefetch_full_groups, prefetch_fastest, prefetch_slowest, PREFETCH_LATENCY,
+             prefetch_contended, prefetch_contended_worst, prefetch_error_jobs, prefetch_untimed_jobs);
+    if (prefetch_timed > 0 && prefetch_fastest != longint'(PREFETCH_PIPELINE)) begin
+      fail($sformatf("the fastest uncontended group took %0d cycles from its prefetch read, the lane's pipeline has %0d",
+                     prefetch_fastest, PREFETCH_PIPELINE));
+    end
+    if (prefetch_timed < prefetch_required) begin
+      fail($sformatf("only %0d uncontended groups were timed from their prefetch reads, at least %0d expected",
+                     prefetch_timed, prefetch_required));
+    end
+    if (prefetch_full_groups < prefetch_full_required) begin
+      fail($sformatf("only %0d uncontended groups of all 16 leaves were timed from their prefetch reads, at least %0d expected",
+                     prefetch_full_groups, prefetch_full_required));
+    end
+  endfunction
+
+  function automatic void take_probe_reports();
+`ifdef SJU_TB_PROBES
+    while (sju_tb_probe::failures.size() > 0) fail(sju_tb_probe::failures.pop_front());
+    while (sju_tb_probe::misses.size() > 0) begin
+      static_misses++;
+      $display("[cycle %0d] listed miss: %s", cycle, sju_tb_probe::misses.pop_front());
+    end
+`endif
+  endfunction
+
+  function automatic void static_pins_summary();
+`ifdef SJU_TB_PROBES
+    $display("static lane pins: %0d changes of scan_en (fewest cycles to the next lane edge %0d) and %0d of mbist_en judged, %0d listed misses",
+             sju_tb_probe::scan_changes, sju_tb_probe::scan_changes > 0 ? sju_tb_probe::scan_gap_min : 0,
+             sju_tb_probe::mbist_changes, static_misses);
+    for (int k = 0; k < 4; k++) begin
+      if (!sju_tb_probe::lane_armed[k]) fail($sformatf("lane %0d never sampled its reset, so its static pins went unchecked", k));
+    end
+`endif
+  endfunction
+
   function automatic void check_beat(input int lane, input logic [303:0] beat, input longint edge_next);
     logic [303:0] want;
     int           job;
@@ -857,6 +1107,7 @@ module sju_tb;
       run_edge[lane].push_back(edge_next);
       run_group[lane].push_back(1'b1);
       if (check_latency && beat[47:32] == 16'hFFFF && job < MAX_JOBS) check_group_latency(lane, beat, job);
+      prefetch_group(lane, beat, join_since[lane], edge_next);
     end else if (beat[48]) begin
       if (edge_next - header_edge[lane] > busy_floor) busy_floor = edge_next - header_edge[lane];
       terminator_edge[lane] = edge_next;
@@ -866,10 +1117,12 @@ module sju_tb;
       run_edge[lane].delete();
       run_group[lane].delete();
       stream_job[lane]++;
+      prefetch_job_start(lane, edge_next - longint'(PREFETCH_PIPELINE - 1));
     end else begin
       header_edge[lane] = join_since[lane];
       run_edge[lane].delete();
       run_group[lane].delete();
+      prefetch_taken(lane, edge_next);
     end
     join_last_take[lane] = edge_next;
   endfunction
@@ -932,6 +1185,8 @@ module sju_tb;
     int     done_jobs;
 
     edge_next = cycle + 1;
+    take_reads();
+    take_probe_reports();
     core_held = test_low > 2 && (!rst_n || core_up <= 2);
     lite_held = test_low > 2 && (!lite_rst_n || lite_up <= 2);
 
@@ -1034,6 +1289,9 @@ module sju_tb;
     if (failures == 0 && (min_beats == 0 || beats_checked < min_beats)) begin
       fail($sformatf("only %0d join beats were checked, at least %0d expected", beats_checked, min_beats));
     end
+    take_probe_reports();
+    prefetch_summary();
+    static_pins_summary();
     $display("run %s: %0d cycles, %0d join beats checked, %0d AR, %0d R, descriptor port waited %0d cycles",
              test_name, cycle, beats_checked, ar_count, r_count, desc_waits);
     $display("FIGURE cycles %0d", cycle);
@@ -1443,6 +1701,7 @@ module sju_tb;
   task automatic test_intersect();
     base_latency = 120;
     jitter = 120;
+    prefetch_full_required = 1;
     reset_both(8);
     run_case("intersect");
     if (case_empty_intersections == 0) fail("the intersect case has no empty intersection");
@@ -1639,6 +1898,7 @@ module sju_tb;
     jitter = 10;
     r_spacing = 40;
     check_latency = 1'b1;
+    prefetch_full_required = 1;
     reset_both(8);
     lite_write(REG_IRQ_ENABLE, 32'h1);
     run_case("edges");
