@@ -901,4 +901,8 @@ median and 1.53 times at the 90th percentile, and the estimate's slew on a
 155 um channel wire read 305 ps against 397 ps extracted. After its edits the
 first ECO round also moves every port register that the routed clock puts
 more than 25 ps after its clock's mean one level up the tree (run r11 left
-``u_axi_read.read_pointer[1]`` 57.6 ps after it at SS, limit 50).
+``u_axi_read.read_pointer[1]`` 57.6 ps after it at SS, limit 50). The second
+round repairs hold with 3 ps more uncertainty, and the third with 15 ps more
+at the registers that capture the top's inputs, because the flow takes the
+input budgets' reference register with both corners loaded and read those
+paths 9 to 12 ps better than sign-off (run r12).

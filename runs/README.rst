@@ -200,3 +200,23 @@ record beside this file.
      - 0
      - 0
      - 2,769.6
+   * - r12
+     - 26e36bc
+     - sju
+     - from placement on run r10's lane with new views: routed, two ECO rounds, GDS, whole sign-off runs in both IR cases (SIGNOFF OPEN)
+     - +15.0 func, +75.4 shift
+     - 0
+     - -8.0 (SS), -7.0 (FF)
+     - 0
+     - 0
+     - 2,959.7
+   * - r12, third ECO round
+     - 4f85500
+     - sju
+     - third ECO round by hand on r12's database, GDS, whole sign-off runs in both IR cases (SIGNOFF OPEN), flat timing passes
+     - +17.3 func, +77.8 shift
+     - 0
+     - -3.1 (FF, 2 endpoints)
+     - 0
+     - 0
+     - 2,994.9

@@ -64,3 +64,8 @@ slew limits and ``mbist_en`` arcs, the top's new constraints, the hand-off
 flow and the netlist capture compare, passed 8 of 8 in 15 minutes 17 seconds
 while the top of run r12 ran its sign-off and a second top routed on ten
 threads (``place_sju_lane`` 840 s, ``checks_sju`` 539 s).
+
+A twelfth trial on a clean clone of commit 99aeb26, with the bench probes
+of the lane's 11-cycle bound and static pins and their negative runs added
+to CI, passed 11 of 11 in 11 minutes 57 seconds while the top of run r12
+had its recorded sign-off runs.

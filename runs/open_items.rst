@@ -1,10 +1,45 @@
 Open items and known weaknesses
 ===============================
 
-This is the state after run r11 (the top, commit e801f20) on the lane of run
-r10 (commit 7065128). The lane passes both of its whole sign-off runs, and
-the top's are open. Each sign-off miss stands in ``signoff/pending`` with its
+The sections below the first describe the state after run r11 (the top,
+commit e801f20) on the lane of run r10 (commit 7065128). The first gives what
+run r12 changed. Each sign-off miss stands in ``signoff/pending`` with its
 figure.
+
+After run r12
+-------------
+
+Run r12 (``runs/r12_top_views_eco.rst``) built the top again from placement,
+on run r10's lane with new views, and ran a third ECO round on it (flow at
+4f85500). The lane passes both whole sign-off runs again (commit 142270e).
+
+Closed by run r12:
+
+- Flat timing passes in every mode and corner: the path through lane 0's
+  ``mbist_en`` (-35.3 to +8.2 ps at SS) and the lanes' request outputs at FF
+  (-4.7 to +2.1 ps).
+- Setup in shift (-1.8 to +77.8 ps at SS), with the functional inputs
+  counted from ``shift_top``.
+- The netlist scan simulation compares every captured bit (29,715), and the
+  bench probes check the lane's 11-cycle bound and its static pins
+  (``doc/design_review.rst``).
+- The top's hand-off views, stand-alone SDC and chain description are built
+  by ``make handoff``; the integration notes are ``doc/integration.rst``.
+
+Open after run r12, each in ``signoff/pending`` or the targets:
+
+- Hold -3.1 ps at FF on two endpoints (``join1_ready`` into lane 1), which
+  flat timing reads as met.
+- Port skew 69.8 ps at ``u_counters.count_busy_cycles[27]``, which the tree
+  stage does not count among ``clk``'s port registers; one clock pin at
+  105.4 ps of slew at TT.
+- 5 slew pins on lane 0's scan outputs down the channel (0.386 ns).
+- Hold buffers at 11.86% of the top's cell area (target under 8%).
+- The lane's rebuild from an empty folder at commit 571470e did not repeat
+  run r10 from the tree stage on (its database and netlist differ), so a
+  lane rebuilt by ``make -j2 signoff`` needs sign-off runs of its own.
+- ``make -j2 signoff`` from an empty build folder and release 1.0 were not
+  run.
 
 State of the work
 -----------------

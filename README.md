@@ -8,29 +8,26 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r11](runs/img/sju_routed_r11.png)
+![Routed top level, run r12](runs/img/sju_routed_r12.png)
 
-The picture shows the routed top of run r11 after its two ECO rounds: the
+The picture shows the routed top of run r12 after its three ECO rounds: the
 four hardened lanes (tan), the return-buffer and descriptor memories (blue)
 in the central column, and the top's own cells (grey) around them and in the
 strips along the die's long edges.
 
-**Status: not signed off.** The top of run r11, built at commit e801f20,
-gives SIGNOFF OPEN in both IR cases, with 27 checks passed and three open.
-The lane of run r10 (commit 7065128) gives SIGNOFF PASS in both.
-
-Run r10 (`runs/r10_rebuild.rst`) built both levels with make from an empty
-build folder to GDS. Run r11 (`runs/r11_top_lift_centre.rst`) built the top
-again from its tree stage with the committed flow (tree stage 701adf6, two
-ECO rounds e801f20) on that lane, and its two whole sign-off runs are
-recorded in `runs/signoff.csv`. The three open checks, each in
-`signoff/pending`, are setup -1.8 ps at SS in shift on one endpoint, port
-skew 57.6 ps against the limit of 50 at four port registers, and 8 pins over
-the slew limit on lane 0's long output wires. Every hold check, func and
-bist setup, the clock slew, DRC, LVS, the gate-level runs and all 15 of the
-project's targets pass. `make final-lane final-top` at this commit rebuilds
-runs r10 (lane) and r11 (top), and the hand-off views were built from them.
-Figures below are from run r10 for the lane and run r11 for the top.
+**Status: not signed off.** The lane of run r10 gives SIGNOFF PASS in both
+IR cases (29 checks passed, again at commit 142270e). The top of run r12
+after its third ECO round (flow at commit 4f85500) gives SIGNOFF OPEN in
+both, with 27 checks passed and three open, each in `signoff/pending`: hold
+-3.1 ps at FF on two lane-input endpoints, port skew 69.8 ps against 50 at
+`u_counters.count_busy_cycles[27]` with one clock pin at 105 ps of slew, and
+5 pins over the slew limit on lane 0's scan outputs. Flat timing of both
+netlists passes in every mode and corner, and so do the scan, BIST and
+reset simulations and the chain description; the hold-buffer target is
+missed (11.86% of the top's cell area against under 8%). Run r11 (the flow
+of e801f20) had fewer hold buffers (7.75%) but failed flat timing. The
+record is `runs/r12_top_views_eco.rst`; `make -j2 signoff` from an empty
+build folder has not been run on this commit.
 
 ## Targets
 
@@ -39,54 +36,60 @@ Figures below are from run r10 for the lane and run r11 for the top.
 | Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r10 |
 | Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps | r10 |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r10 |
-| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +6.4, +116.3, +177.9 ps (TNS 0); shift -1.8 ps (1 endpoint, TNS -1.8 ps), +108.3, +168.6 ps; miss in shift | r11 |
-| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +6.2, +12.3, +5.6 ps; shift +21.9, +16.0, +5.8 ps | r11 |
+| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +17.3, +124.3, +184.8 ps (TNS 0); shift +77.8, +236.7, +328.3 ps | r12 |
+| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +3.8, +2.2 ps, -3.1 ps at FF (2 endpoints, TNS -5.0 ps, `join1_ready` into lane 1), miss; shift +30.3, +16.6, +3.6 ps | r12 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r10, r11 (bench of every sign-off run) |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r10, r12 (bench of every sign-off run) |
 | Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,694 placed | r10 |
-| Top's own cells | about 16,000 (lock: 32,000) | 13,058 logic cells, 20,358 placed; 115,606 at both levels | r11 |
-| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 11.1% (2,259 of 20,358) | r10 lane, r11 top |
-| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 7.75% (214.8 of 2,769.6 um2, 2,946 cells) | r10 lane, r11 top |
+| Top's own cells | about 16,000 (lock: 32,000) | 13,058 logic cells, 22,826 placed; 115,606 logic cells at both levels | r12 |
+| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 10.1% (2,304 of 22,826) | r10 lane, r12 top |
+| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 11.86% (355.1 of 2,994.9 um2, 4,871 cells), miss at the top | r10 lane, r12 top |
 | Lane utilization | 54% | 53.8% routed (sign-off) | r10 |
-| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.0% (sign-off); lane 74.304 x 146.340 um | r10, r11 |
-| Top channels | at most 12 um | 11.88 um widest | r11 |
-| South-edge pin order | the combine unit's order | 1,774 pins in order | r11 |
-| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r10 lane, r11 top |
-| Top clock-pin slew at TT | at most 60 ps | 40.9 ps (run r10: 96.0 ps at 49 lifted registers) | r11 |
-| Top port registers | within 50 ps of their clock's mean | 57.6 ps at SS (`u_axi_read.read_pointer[1]` late; 4 of 499 over), miss | r11 |
-| Top signal slew | Liberty limits | 8 pins over at SS, worst 0.516 ns against 0.32, miss | r11 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.39% (VSS) at 120.4 mW, sum 1.77% | r10 lane, r11 top |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.72% (VDD) at 55.4 mW, sum 0.95% | r10 lane, r11 top |
+| Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.3%; lane 74.304 x 146.340 um | r10, r12 |
+| Top channels | at most 12 um | 11.88 um widest | r12 |
+| South-edge pin order | the combine unit's order | 1,774 pins in order | r12 |
+| Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r10 lane, r12 top |
+| Top clock-pin slew at TT | at most 60 ps | 105.4 ps at `u_desc_queue.mem_write_data_q[26]` (1 of 3,365 pins over), miss | r12 |
+| Top port registers | within 50 ps of their clock's mean | 69.8 ps at SS (`u_counters.count_busy_cycles[27]` late; 4 of 498 over; 61.8 at TT, 57.5 at FF), miss | r12 |
+| Top signal slew | Liberty limits | 5 pins over at SS, worst 0.386 ns against 0.32, miss | r12 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.57% (VSS) at 120.5 mW, sum 1.95% | r10 lane, r12 top |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.67% (VDD) at 55.4 mW, sum 0.90% | r10 lane, r12 top |
 | Lane DRC, LVS | clean | 0 violations on 36 of 120 windows (18,713 stock markers), LVS clean, router clean | r10 |
 | Lane clock-pin slew at TT | at most 60 ps | 43.6 ps | r10 |
-| Top DRC, LVS | clean | 0 violations on 155 of 774 windows (154,405 stock markers), LVS clean, router clean | r11 |
-| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r10 lane, r11 top |
-| Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 lane, r11 top |
+| Top DRC, LVS | clean | DRC clean (258 rules of the deck), LVS clean, router clean | r12 |
+| Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r10 lane, r12 top |
+| Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4%; in CI | r10 lane, r12 top |
 
 The IR sums are those of the targets script, which reads each level's worst
 rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%. On
-the final netlists of run r11's top and run r10's lane the scan shift through
-all 128 chains, the BIST of all 13 macros, the four-state reset simulation
-and all 15 targets pass, and flat timing fails (see the open items).
+the final netlists of run r12's top (third ECO round) and run r10's lane,
+flat timing passes in every mode and corner (worst setup +8.2 ps at SS, worst
+hold +2.1 ps at FF), and so do the scan shift and capture through all 128
+chains, the BIST of all 13 macros, the four-state reset simulation and the
+chain description; the targets script misses the top's hold buffers.
 
 ## Open items
 
 The full list, with the resolved ones, is in `runs/open_items.rst`.
 
-- Top setup -1.8 ps at SS in shift, from `m_axi_arready` to the clock gate
-  `_14834_` (`runs/r11_top_lift_centre.rst`).
-- Top port skew 57.6 ps at four port registers, limit 50
-  (`runs/r11_top_lift_centre.rst`).
-- 8 pins over the slew limit at the far ends of lane 0's long output wires,
-  which the ECO's repair judges without their wire
-  (`runs/r11_top_lift_centre.rst`).
-- Flat timing: setup -35.3 ps at SS through lane 0's `mbist_en` pin, a
-  static path that no constraint or assertion covers yet, and hold -4.7 ps
-  at FF on lane 1's refill requests (`runs/r11_top_lift_centre.rst`).
-- The netlist scan simulation compares no captured value with a model
-  (`doc/design_review.rst`, checks being added).
-- The lane's 11-cycle bound is measured only at the ports
-  (`doc/design_review.rst`, checks being added).
+- Top hold -3.1 ps at FF on `join1_ready` into lane 1, which flat timing
+  reads as met (`runs/r12_top_views_eco.rst`).
+- Top port skew 69.8 ps at `u_counters.count_busy_cycles[27]`, a `clk`
+  register behind the AXI4-Lite read data that the tree stage does not count
+  as a `clk` port register, and one clock pin at 105 ps of slew
+  (`runs/r12_top_views_eco.rst`).
+- 5 pins over the slew limit on lane 0's scan outputs down the channel,
+  where the ECO sizes the driver but places no repeater
+  (`runs/r12_top_views_eco.rst`).
+- Top hold buffers at 11.86% of cell area against under 8%
+  (`runs/r12_top_views_eco.rst`).
+- `make -j2 signoff` from an empty build folder has not been run at the
+  current commit, and release 1.0 has not been made.
+- The lanes' `mbist_en` changes one cycle before a lane's first edge out of
+  reset in BIST; the path is timed at the top and in flat timing, and the
+  lane's constraints still describe it as static (`doc/design_review.rst`).
+- The register file's capture paths in test mode are timed in neither mode
+  (`doc/spec.rst`, Scan and capture).
 - Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
 - Timing, power and IR drop rest on typical-only memory views and assumed
   memory power, so they are estimates (`doc/integration.rst`).
@@ -104,8 +107,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement, `signoff run --early` on the
-placed lane and on the top's synthesized netlist, and the floorplan check
-with its negative test.
+placed lane and on the top's synthesized netlist, the floorplan check with
+its negative test, and the bench's probes of the lane's 11-cycle bound and
+static pins (`make bench-probes`) with their negative runs.
 
 The flow, stage by stage or to GDS:
 
@@ -113,7 +117,7 @@ The flow, stage by stage or to GDS:
     make chains-lane cts-lane grt-lane route-lane final-lane
     make synth-top floorplan-top pdn-top scan-top place-top image
     make chains-top cts-top grt-top route-top final-top
-    make signoff      # both levels to GDS, every sign-off run and our own checks
+    make -j2 signoff  # both levels to GDS, every sign-off run and our own checks
     make handoff      # views for chip integration (doc/integration.rst)
 
 A stage runs again when the content of its scripts, constraints or settings
