@@ -194,6 +194,14 @@ chain-doc targets``; the IR maps under ``runs/img/`` are this database's):
      ir_drop_sum_union 1.951% (top 1.570% on VSS, lane 0.381% on VDD)
      ir_drop_sum_shift 0.896% (top 0.671% on VDD, lane 0.226% on VSS)
 
+``make -j4 handoff`` in that checkout built every hand-off view from this
+database and run r10's lane: LEF, Liberty at SS, TT and FF, GDS, netlist and
+SPEF of both levels, 18 stand-alone SDC files, the chain description and the
+IR maps, 41 files in its MANIFEST. All 27 of its checks pass (each view held
+to its database and to the sign-off reports; each SDC gives the worst slack
+of the constraints in a fresh session, for example func FF hold -3.07 ps
+at the top). It took about six minutes on four jobs.
+
 Flat timing passes for the first time: the path through lane 0's
 ``mbist_en`` meets setup at SS, and the crossings of the lanes' boundaries
 meet hold at FF. Sign-off's last hold miss, ``join1_ready`` into lane 1's
