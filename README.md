@@ -34,7 +34,7 @@ build folder has not been run on this commit.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r10 |
-| Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps | r10 |
+| Lane setup, TT and FF (func) | WNS >= 0 | +170.8 and +253.1 ps (the README gave +136.7 and +181.4 before, which no report of run r10 holds) | r10, again at 142270e |
 | Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r10 |
 | Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +17.3, +124.3, +184.8 ps (TNS 0); shift +77.8, +236.7, +328.3 ps | r12 |
 | Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +3.8, +2.2 ps, -3.1 ps at FF (2 endpoints, TNS -5.0 ps, `join1_ready` into lane 1), miss; shift +30.3, +16.6, +3.6 ps | r12 |
