@@ -69,3 +69,7 @@ A twelfth trial on a clean clone of commit 99aeb26, with the bench probes
 of the lane's 11-cycle bound and static pins and their negative runs added
 to CI, passed 11 of 11 in 11 minutes 57 seconds while the top of run r12
 had its recorded sign-off runs.
+
+A thirteenth trial on a clean clone of commit e52cb0e, with run r12's
+records and pending rows, passed 11 of 11 in 6 minutes 44 seconds while the
+machine was otherwise idle.
