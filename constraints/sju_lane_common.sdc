@@ -34,8 +34,11 @@ if {![info exists flow_scan_free]} {
   set_case_analysis $scan_value [get_ports scan_en]
 }
 
-# mbist_en is the top's BIST mode register, loaded only while the core is in reset,
-# so it is a constant of each mode: high in BIST, low otherwise.
+# mbist_en comes from the top's BIST mode register. The top loads it while the core is
+# in reset, and it changes one cycle before the lane's first clock edge out of reset, so
+# after reset it is a constant of each mode: high in BIST, low otherwise. That one change
+# is a timed path all the same: the lane's timing views keep mbist_en's arcs
+# (flow/abstract.tcl), and the top's sign-off and flat timing time it.
 set_case_analysis $bist_value [get_ports mbist_en]
 
 # drivers and loads

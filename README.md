@@ -85,9 +85,6 @@ The full list, with the resolved ones, is in `runs/open_items.rst`.
   (`runs/r12_top_views_eco.rst`).
 - `make -j2 signoff` from an empty build folder has not been run at the
   current commit, and release 1.0 has not been made.
-- The lanes' `mbist_en` changes one cycle before a lane's first edge out of
-  reset in BIST; the path is timed at the top and in flat timing, and the
-  lane's constraints still describe it as static (`doc/design_review.rst`).
 - The register file's capture paths in test mode are timed in neither mode
   (`doc/spec.rst`, Scan and capture).
 - Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
