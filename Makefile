@@ -214,14 +214,14 @@ STAGE_SCRIPTS_6_chains := flow/scan_chains.py
 STAGE_SCRIPTS_7_cts    := flow/cts.tcl flow/clock_join.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_sju_7_cts := flow/top_clocks.tcl
 STAGE_SCRIPTS_sju_8_route := flow/route_top.tcl flow/memory_edges.tcl
-STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl flow/eco_top_round2.tcl flow/eco_top_round3.tcl flow/eco_top_repair.tcl \
+STAGE_SCRIPTS_sju_8_eco := flow/eco_top.tcl flow/eco_top_round2.tcl flow/eco_top_round3.tcl flow/eco_top_round4.tcl flow/eco_top_repair.tcl \
   flow/clock_join.tcl flow/top_clocks.tcl
 # The top's route and ECO stages run flow/detail_route.tcl and flow/eco.tcl through
 # wrappers of their own
 ROUTE_SCRIPT_sju := flow/route_top.tcl
 ECO_SCRIPT_sju := flow/eco_top.tcl
 # and further rounds, each on the database of the round before
-ECO_ROUND_SCRIPTS_sju := flow/eco_top_round2.tcl flow/eco_top_round3.tcl
+ECO_ROUND_SCRIPTS_sju := flow/eco_top_round2.tcl flow/eco_top_round3.tcl flow/eco_top_round4.tcl
 STAGE_SCRIPTS_8_grt    := flow/global_route.tcl flow/load_corners.tcl
 STAGE_SCRIPTS_8_route  := flow/detail_route.tcl
 STAGE_SCRIPTS_8_eco    := flow/eco.tcl flow/load_corners.tcl

@@ -906,3 +906,25 @@ round repairs hold with 3 ps more uncertainty, and the third with 15 ps more
 at the registers that capture the top's inputs, because the flow takes the
 input budgets' reference register with both corners loaded and read those
 paths 9 to 12 ps better than sign-off (run r12).
+
+Three causes of run r12's last misses are handled from run r13 on. In the
+func and bist modes ``scan_out`` counts from ``clk``, so each chain's last
+register is a ``clk`` port register: sign-off counted 498 of them where the
+flow's port groups, without ``scan_out``, held 388, and the late one,
+``u_counters.count_busy_cycles[27]`` at +69.8 ps, ends the chain of
+``scan_out[63]``. The port groups of ``flow/top_clocks.tcl`` now take
+``scan_out`` in, so the tree stage and the first ECO round balance and lift
+those registers too. The tree stage's input-register lift emptied 14 leaves,
+whose buffers stayed on their branch nets as load alone (one branch net drove
+ten of them and one live leaf); such buffers are now removed, at the tree
+stage and again in the ECO. The lifts' setup-slack gate compared
+picoseconds with seconds and so lifted every register with positive slack;
+it now keeps registers with under 60 ps, and run r12's global routing had
+spent 772 hold buffers against setup on registers lifted with less. A fourth
+ECO round puts a repeater at the middle of every wire longer than 60 um whose
+far end reads over 85% of its slew limit, gives a register that hangs on a
+branch net of the tree a buffer of its own beside it, and moves the third
+round's 15 ps of hold margin from the input registers' clock pins onto the
+inputs themselves (a -min input delay of -15 ps), so that a lane pin fed from
+an input gets it too: run r12 missed hold by 3.1 ps at FF from
+``join1_ready`` into lane 1.

@@ -329,11 +329,14 @@ proc port_register_pins {ports direction} {
 }
 
 # Each clock with its tolerance (half of sign-off's limit, 5% of the period), and its
-# input and output ports
+# input and output ports. In the func and bist modes scan_out counts from clk, so the
+# chains' last registers are clk port registers there: sign-off counted 498 of them in
+# run r12, where these groups, without scan_out, held 388, and the late one,
+# u_counters.count_busy_cycles[27] at +69.8 ps, ends the chain of scan_out[63].
 proc port_groups {} {
   return [list \
     clk 25.0 [list [get_ports {m_axi_r* m_axi_arready desc_valid desc_data* join*_ready}] \
-              [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready desc_ready join*_valid join*_data* scan_frame mbist_done mbist_fail}]] \
+              [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready desc_ready join*_valid join*_data* scan_frame mbist_done mbist_fail scan_out*}]] \
     lite_clk 50.0 [list [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}] \
                    [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]]]
 }
@@ -525,6 +528,51 @@ proc lift_registers {net pins name} {
   return 1
 }
 
+# Clock buffers that the moves above left without a load. lift_input_registers took every
+# register off 14 leaves of run r12's tree, whose buffers stayed on their branch nets as
+# load alone: one branch net drove ten of them and one live leaf, and the branch beside it,
+# whose far leaves read 116 to 120 ps of input slew at SS, put their registers 40 to 50 ps
+# after the others. Each such buffer goes, with its net, and so does a buffer that that
+# leaves without a load in turn. The tree builder's own dummy loads (clkload*), which
+# have no output net, stay.
+proc remove_dead_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads [expr {[llength [$output getBTerms]]}]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach inst $dead {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "dead clock buffers: $removed removed"
+  return $removed
+}
+
 # Input port registers: the input budgets' -min of 0 counts from the registers' mean
 # clock arrival, and at FF with 5% OCV the mean register's early arrival against a port
 # register's late one asks about 60 ps of delay between each input and its register,
@@ -554,7 +602,7 @@ proc lift_input_registers {limit_ps min_slack_ps file} {
       }
       set d [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
       set path [lindex [find_timing_paths -to $d -path_delay max] 0]
-      if {$path eq "" || [get_property $path slack] < 1e-12 * $min_slack_ps} {
+      if {$path eq "" || [get_property $path slack] < $min_slack_ps} {
         continue
       }
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
@@ -594,6 +642,7 @@ proc lift_input_registers {limit_ps min_slack_ps file} {
       }
     }
     puts $handle [format "%s: %d input registers lifted from %d leaves, %d leaves kept" $clock $moved [expr {[llength $lifted] - $kept}] $kept]
+    puts $handle "[remove_dead_clock_buffers] clock buffers left without a load removed"
     estimate_parasitics -placement
   }
   detailed_placement
@@ -629,9 +678,9 @@ proc lift_late_port_registers {min_slack_ps file} {
       }
       set d [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
       set path [lindex [find_timing_paths -to $d -path_delay max] 0]
-      if {$path ne "" && [get_property $path slack] < 1e-12 * $min_slack_ps} {
+      if {$path ne "" && [get_property $path slack] < $min_slack_ps} {
         puts $handle [format "%s: %s at %+.1f ps stays, setup slack %.1f ps" $clock [get_full_name $pin] \
-          $offset [expr {1e12 * [get_property $path slack]}]]
+          $offset [get_property $path slack]]
         continue
       }
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
@@ -642,6 +691,7 @@ proc lift_late_port_registers {min_slack_ps file} {
         puts $handle [format "%s: %d registers of %s lifted" $clock [llength $late] $leaf]
       }
     }
+    puts $handle "[remove_dead_clock_buffers] clock buffers left without a load removed"
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
