@@ -920,7 +920,10 @@ ten of them and one live leaf); such buffers are now removed, at the tree
 stage and again in the ECO. The lifts' setup-slack gate compared
 picoseconds with seconds and so lifted every register with positive slack;
 it now keeps registers with under 60 ps, and run r12's global routing had
-spent 772 hold buffers against setup on registers lifted with less. A fourth
+spent 772 hold buffers against setup on registers lifted with less. A lift
+hangs its buffer only on a net that a buffer drives, never on a clock gate's
+output: lifted there, four registers behind the AXI read clock gates came out
+83 to 98 ps after the port registers' mean once routed. A fourth
 ECO round puts a repeater at the middle of every wire longer than 60 um whose
 far end reads over 85% of its slew limit, gives a register that hangs on a
 branch net of the tree a buffer of its own beside it, and moves the third

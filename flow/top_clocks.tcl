@@ -497,11 +497,14 @@ proc balance_port_registers {buffer_cell step_ps file} {
 
 # A group of registers on one leaf moves to a buffer of the leaf's own size, driven from
 # the net two levels up and placed at the registers' centre, so that it is clocked about
-# one buffer's delay earlier.
+# one buffer's delay earlier. That net must be a buffer's: hung on a clock gate's output,
+# a lift loaded the gate's weak driver, and in run r13's trial on run r12's placement the
+# four registers lifted so behind the AXI read clock gates came out 83 to 98 ps after the
+# port registers' mean once routed, against 40 to 45 ps at the tree stage before the lift.
 proc lift_registers {net pins name} {
   set block [ord::get_db_block]
   set ancestors [clock_ancestors $net]
-  if {[llength $ancestors] < 3} {
+  if {[llength $ancestors] < 4} {
     return 0
   }
   set leaf_driver ""
