@@ -923,11 +923,13 @@ it now keeps registers with under 60 ps, and run r12's global routing had
 spent 772 hold buffers against setup on registers lifted with less. A lift
 hangs its buffer only on a net that a buffer drives, never on a clock gate's
 output: lifted there, four registers behind the AXI read clock gates came out
-83 to 98 ps after the port registers' mean once routed. A fourth
-ECO round puts a repeater at the middle of every wire longer than 60 um whose
-far end reads over 85% of its slew limit, gives a register that hangs on a
-branch net of the tree a buffer of its own beside it, and moves the third
-round's 15 ps of hold margin from the input registers' clock pins onto the
-inputs themselves (a -min input delay of -15 ps), so that a lane pin fed from
-an input gets it too: run r12 missed hold by 3.1 ps at FF from
+83 to 98 ps after the port registers' mean once routed. After its
+repairs the third ECO round puts a repeater at the middle of every wire
+longer than 60 um whose far end reads over 85% of its slew limit, gives a
+register that hangs on a branch net of the tree a buffer of its own beside
+it, and removes the clock buffers that the first round's lift left without a
+load. A fourth round repairs on the extracted wires of those edits, with the
+third round's 15 ps of hold margin moved from the input registers' clock pins
+onto the inputs themselves (a -min input delay of -15 ps), so that a lane pin
+fed from an input gets it too: run r12 missed hold by 3.1 ps at FF from
 ``join1_ready`` into lane 1.
