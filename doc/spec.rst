@@ -928,8 +928,9 @@ repairs the third ECO round puts a repeater at the middle of every wire
 longer than 60 um whose far end reads over 85% of its slew limit, gives a
 register that hangs on a branch net of the tree a buffer of its own beside
 it, and removes the clock buffers that the first round's lift left without a
-load. A fourth round repairs on the extracted wires of those edits, with the
-third round's 15 ps of hold margin moved from the input registers' clock pins
-onto the inputs themselves (a -min input delay of -15 ps), so that a lane pin
-fed from an input gets it too: run r12 missed hold by 3.1 ps at FF from
-``join1_ready`` into lane 1.
+load. A fourth round, with the third round's margins, repairs on the extracted
+wires of those edits. Run r12's hold miss of 3.1 ps at FF from
+``join1_ready`` into lane 1 is not covered by the third round's margin, which
+stands at the input registers' clock pins; set again on the inputs as a -min
+input delay, the margin moved the worst setup slack by 14 ps on the same
+database and stopped the timing repair (GRT-0703), so it was left out.
