@@ -40,6 +40,22 @@ proc repair_design {args} {
   flow_repair_design {*}$args
 }
 
+# flow/eco.tcl caps each round's hold repair at 1% of the cells in buffers, and the
+# resizer stops the whole stage when it reaches the cap (RSZ-0060): run r14's
+# third round did so after 265 hold buffers on 493 endpoints within its margin, and lost
+# the round. At the top the round keeps the buffers placed up to the cap, says so, and
+# goes on to route; sign-off judges what hold is left.
+rename repair_timing flow_repair_timing
+proc repair_timing {args} {
+  if {[catch {flow_repair_timing {*}$args} message]} {
+    if {[lsearch -exact $args -hold] >= 0 && [string match *RSZ-0060* $message]} {
+      puts "hold repair stopped at its buffer cap: $message"
+      return
+    }
+    error $message
+  }
+}
+
 # A later round reads the database of the round before, and keeps that round's reports
 # under the given prefix.
 proc follow_previous_round {prefix} {
