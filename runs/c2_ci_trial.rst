@@ -73,3 +73,7 @@ had its recorded sign-off runs.
 A thirteenth trial on a clean clone of commit e52cb0e, with run r12's
 records and pending rows, passed 11 of 11 in 6 minutes 44 seconds while the
 machine was otherwise idle.
+
+A fourteenth trial on a clean clone of commit 1938b96, with the top's new
+tree and ECO steps and run r13's record, passed 11 of 11 in 7 minutes 47
+seconds while the top of run r14 ran its ECO stage on ten threads.
