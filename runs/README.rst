@@ -220,3 +220,13 @@ record beside this file.
      - 0
      - 0
      - 2,994.9
+   * - r13
+     - 34f7fe5 to 2eba3e5
+     - sju
+     - trial by hand on run r12's placement: tree stage to four ECO rounds; sign-off's slack, clocks and electrical checks only
+     - -18.2 func, +55.2 shift
+     - -118.8 func
+     - +3.0 (FF)
+     - 0
+     - -
+     - -

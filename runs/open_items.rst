@@ -6,6 +6,38 @@ commit e801f20) on the lane of run r10 (commit 7065128). The first gives what
 run r12 changed. Each sign-off miss stands in ``signoff/pending`` with its
 figure.
 
+After runs r13 and r14
+----------------------
+
+Run r13 (``runs/r13_trial_eco_edits.rst``) tried the top's new tree and ECO
+steps on run r12's placement; run r14 (``runs/r14_clean_build.rst``) built
+both levels from an empty folder with them.
+
+Closed:
+
+- The lane built from an empty folder (run r14, commit 9fd5175) equals run
+  r10's: its final netlist and DEF are the same byte for byte, and its views
+  equal those written for run r12. The difference seen at 571470e did not
+  come back.
+- The chains' last registers count as ``clk`` port registers in the flow as
+  in sign-off (502 in the flow against sign-off's 498).
+- In run r13 the clock-pin slew passed (44.2 ps at TT) and hold passed at
+  every corner, including the lane input ``join_ready``.
+
+Open, beside those after run r12 below:
+
+- Port registers behind clock gates: a gated subtree is deeper than the
+  ungated leaves, and such registers cannot be lifted without loading the
+  gate (run r13: 79.9 ps with that lift; run r14's first ECO round read
+  +52.7 ps at ``u_desc_queue.read_row_q[1]`` without it).
+- Lifted input registers against the input reference: run r13 missed setup
+  by 18.2 ps at SS on ``m_axi_rdata[251]``, whose register was clocked 116 ps
+  before the reference with nine hold buffers on the path.
+- The third and fourth ECO rounds reach their hold-buffer cap (1% of the
+  cells) with 28 ps of uncertainty at the input registers (run r14).
+- A mid-wire repeater left two pins at 0.377 ns in run r13.
+- Release 1.0 and one clean ``make -j2 signoff`` at one commit.
+
 After run r12
 -------------
 

@@ -26,8 +26,20 @@ netlists passes in every mode and corner, and so do the scan, BIST and
 reset simulations and the chain description; the hold-buffer target is
 missed (11.86% of the top's cell area against under 8%). Run r11 (the flow
 of e801f20) had fewer hold buffers (7.75%) but failed flat timing. The
-record is `runs/r12_top_views_eco.rst`; `make -j2 signoff` from an empty
-build folder has not been run on this commit.
+record is `runs/r12_top_views_eco.rst`, and every figure below is from run
+r12's top and run r10's lane unless it names another run.
+
+Since then the top's tree and ECO steps have changed (commits 34f7fe5 to
+1938b96): the port groups take `scan_out` in, as sign-off counts them; clock
+buffers left without a load are removed; lifts stay off clock gates'
+outputs and keep registers with under 60 ps of setup slack; the third ECO
+round repeats long wires at their middle and buffers registers on branch
+nets. Run r13 tried them on run r12's placement
+(`runs/r13_trial_eco_edits.rst`): clock slew and hold passed, with port skew,
+setup at SS and two slew pins still open. Run r14, both levels from an empty
+build folder, is under way (`runs/r14_clean_build.rst`): its lane equals run
+r10's byte for byte in netlist and DEF, and its top's first ECO try stopped
+(RSZ-0060), so it is no release. Release 1.0 has not been made.
 
 ## Targets
 
@@ -83,8 +95,8 @@ The full list, with the resolved ones, is in `runs/open_items.rst`.
   (`runs/r12_top_views_eco.rst`).
 - Top hold buffers at 11.86% of cell area against under 8%
   (`runs/r12_top_views_eco.rst`).
-- `make -j2 signoff` from an empty build folder has not been run at the
-  current commit, and release 1.0 has not been made.
+- Release 1.0 has not been made: run r14's top ECO stage stopped once and
+  ran again, so r14 is not one clean run (`runs/r14_clean_build.rst`).
 - The register file's capture paths in test mode are timed in neither mode
   (`doc/spec.rst`, Scan and capture).
 - Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
