@@ -62,3 +62,19 @@ Top, the flow's own timing at SS:
      -
      -
      - 1,068 s on ten threads
+   * - ECO, first round (second try)
+     - -1.1
+     - -0.4
+     - 167 buffers in 90 nets, 6 resized; 11 port registers lifted, 9 behind clock gates left (no buffer's net above them); 0 markers
+   * - ECO, second round
+     - -2.0
+     - +1.7 (13 ps uncertainty)
+     - 41 buffers in 26 nets, 42 hold buffers; 0 markers
+   * - ECO, third round
+     - -0.1
+     - -12.8 (28 ps at the input registers)
+     - 19 buffers in 14 nets; hold repair stopped at its cap after 265 hold buffers; 11 far ends of long wires, 8 repeaters; 1 register on a branch net buffered; 6 dead clock buffers removed; 0 markers
+   * - ECO, fourth round
+     - +0.9
+     - 0.0 (28 ps at the input registers)
+     - 14 buffers in 11 nets, 53 hold buffers; 0 markers; the four rounds 5,025 s
