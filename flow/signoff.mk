@@ -36,9 +36,14 @@ $(SIGNOFF_TOP_RUNS): $(SIGNOFF_LANE_RUNS)
 $(foreach run,$(SIGNOFF_LANE_RUNS) $(SIGNOFF_TOP_RUNS),$(eval $(run): ; \
   $$(call signoff_step,signoff_$(run:signoff-run-%=%),signoff run signoff/$(run:signoff-run-%=%).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS))))
 
-own-checks: signoff-runs
-	$(foreach check,$(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))
-	)
+# One step a check, after the sign-off runs, in the way of the sign-off runs above. A
+# single recipe with a foreach across its lines stopped make before any check ran (run
+# r14: "unterminated call to function 'foreach'").
+OWN_CHECK_STEPS := $(addprefix own-check-,$(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS))
+.PHONY: $(OWN_CHECK_STEPS)
+own-checks: $(OWN_CHECK_STEPS)
+$(foreach check,$(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS),$(eval own-check-$(check): signoff-runs ; \
+  $$(call signoff_step,$(check),$$(MAKE) --no-print-directory $(check))))
 
 # Chain and group description, traced from the final databases
 .PHONY: chain-doc chain-doc-bad
