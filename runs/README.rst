@@ -230,3 +230,13 @@ record beside this file.
      - 0
      - -
      - -
+   * - r14
+     - 9fd5175 to 1938b96
+     - both
+     - from an empty build folder to GDS (the top's ECO stage a second time, at 1938b96); whole sign-off runs in both IR cases: lane SIGNOFF PASS, top open on electrical only
+     - +2.9 func, +40.8 shift (top); +14.8 (lane)
+     - 0
+     - +4.2 (top, FF); +4.8 (lane, FF)
+     - 0
+     - 0
+     - 3,018.5 (top)

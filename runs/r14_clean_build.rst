@@ -78,3 +78,93 @@ Top, the flow's own timing at SS:
      - +0.9
      - 0.0 (28 ps at the input registers)
      - 14 buffers in 11 nets, 53 hold buffers; 0 markers; the four rounds 5,025 s
+
+The lane's sign-off runs took 637 s (sju_lane) and 571 s (sju_lane-shift),
+the top's 961 s and 977 s, on seven cores each; the top's runs again with --record took 1,557 s and 1,538 s on four cores each, beside our own checks.
+
+Sign-off
+--------
+
+The lane gives SIGNOFF PASS in both IR cases, 28 checks passed, with the
+figures of run r10 (setup +14.8 ps at SS, +136.7 at TT, +181.4 at FF; hold
++23.8, +15.6, +4.8 ps; port skew 42.9 ps; clock slew 43.6 ps; IR 0.38% and
+0.23%).
+
+The top's runs in ``make signoff`` read SIGNOFF FAIL in both IR cases, 27
+checks passed: slack and clocks failed only because the pending rows
+``sju:slack`` and ``sju:clocks`` (and their shift twins) had nothing under
+them, and electrical was open. Commit 2e0d05b removed those rows, and both
+top runs were made again with ``--record`` (``--out build/signoff_rec/``),
+on the same databases: SIGNOFF OPEN in both IR cases, 29 checks passed, open
+on electrical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14
+     - r12, third round
+   * - setup WNS SS / TT / FF, func and bist (ps)
+     - +2.9 / +110.7 / +167.8
+     - +17.3 / +124.3 / +184.8
+   * - setup WNS SS / TT / FF, shift (ps)
+     - +40.8 / +158.2 / +202.8
+     - +77.8 / +236.7 / +328.3
+   * - hold WNS SS / TT / FF, func and bist (ps)
+     - +30.5 / +12.3 / +4.2
+     - +3.8 / +2.2 / -3.1
+   * - hold WNS SS / TT / FF, shift (ps)
+     - +31.4 / +15.5 / +6.4
+     - +30.3 / +16.6 / +3.6
+   * - port skew (ps, limit 50)
+     - 39.2
+     - 69.8
+   * - clock slew at TT (ps, limit 60)
+     - 41.6
+     - 105.4
+   * - pins over the slew limit
+     - 4, worst ``eco_wire_repeater_1/A`` 0.414 ns
+     - 5, worst 0.386 ns
+   * - IR drop, union / shift case
+     - 1.71% (VSS) at 120.5 mW / 0.67% (VDD) at 55.4 mW
+     - 1.57% / 0.67%
+   * - DRC, LVS, router
+     - clean (0 violations, 155,502 stock markers), clean, 0 markers
+     - clean
+
+TNS is 0 wherever WNS is positive.
+
+Our own checks
+--------------
+
+``make signoff`` stopped before them: its recipe for the project's checks, a
+single foreach across two lines, stopped make with "unterminated call to
+function 'foreach'" (commit 693f40b gives each check a step of its own). They
+were run one by one in the same checkout, at 693f40b, on run r14's
+databases:
+
+- chain-doc: pass, 128 chains of 232 to 233, equal to ``doc/scan_chains.rst``.
+- netsim-scan: pass, 29,715 captured bits as in the synthesized netlists.
+- netsim-bist: pass, 13 macros. netsim-reset: pass.
+- flat-timing: fail. Setup -8.9 ps at SS in func and bist (TNS -22.7 ps),
+  ``join2_ready`` into ``u_lane2/_42987_/ENA``; shift passes at SS (+11.8
+  ps), and every mode at TT and FF (worst hold +4.2 ps at FF).
+- targets: 14 of 15; the top's hold buffers are 11.72% of its cell area
+  (353.8 of 3,018.5 um2, 4,853 cells). SLVT 9.9% at the top, 15.5% in the
+  lane; IR sums 2.10% (union) and 0.90% (shift).
+- The negative runs: see the list below, as they finished.
+
+What is still open
+------------------
+
+- Electrical, 4 slew pins: the third round's repeater stands halfway from
+  the driver that its own repairs left, and its input still reads 0.414 ns.
+  The wire needs repeaters spaced by length, or the scan outputs' receivers
+  at the lane's pins.
+- Flat timing at SS into lane 2.
+- Hold buffers at the top, 11.72%.
+- Release 1.0: this run stopped once in the top's ECO and ran again on the
+  same folder at a later commit, so it is not one clean run.
+
+.. image:: img/sju_routed_r14.png
+   :alt: Routed top of run r14
