@@ -152,7 +152,14 @@ databases:
 - targets: 14 of 15; the top's hold buffers are 11.72% of its cell area
   (353.8 of 3,018.5 um2, 4,853 cells). SLVT 9.9% at the top, 15.5% in the
   lane; IR sums 2.10% (union) and 0.90% (shift).
-- The negative runs: see the list below, as they finished.
+- The negative runs: chain-doc-bad, netsim-bist-bad, netsim-reset-bad,
+  flat-timing-bad and targets-bad fail on their bad inputs as they should.
+  netsim-scan-bad does not: its broken-chain and stopped-gate runs fail as
+  they should, but the flipped-gate run (``_26788_``, an AND2 in the lane
+  that drives the D input of ``u_control.idle``, made an OR2) captured all
+  29,715 bits as the synthesized netlists do, because the captured pattern
+  gives that gate equal inputs. The capture compare needs a gate that its
+  patterns reach, or more patterns; the miss stays listed.
 
 What is still open
 ------------------
@@ -162,6 +169,7 @@ What is still open
   The wire needs repeaters spaced by length, or the scan outputs' receivers
   at the lane's pins.
 - Flat timing at SS into lane 2.
+- The flipped-gate run of netsim-scan-bad is not seen by the capture compare.
 - Hold buffers at the top, 11.72%.
 - Release 1.0: this run stopped once in the top's ECO and ran again on the
   same folder at a later commit, so it is not one clean run.
