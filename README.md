@@ -23,10 +23,12 @@ both IR cases (setup +2.9 ps at SS, hold +4.2 ps at FF, port skew 39.2 ps,
 clock slew 41.6 ps at TT) and stays open on one check, electrical: 4 pins
 over the slew limit on lane 0's scan outputs down the channel (0.414 ns
 against 0.32). Run again with the pending list brought up to date at 2e0d05b,
-each IR case reads SIGNOFF OPEN with 29 checks passed. Two of our own checks miss: flat timing (setup
--8.9 ps at SS on `join2_ready` into lane 2) and the top's hold-buffer target
-(11.72% against under 8%); the scan, BIST and reset simulations, the chain
-description and the other 14 targets pass. Run r14 is no release: the top's
+each IR case reads SIGNOFF OPEN with 29 checks passed. Two of our own
+checks miss: flat timing (setup -8.9 ps at SS on `join2_ready` into lane 2)
+and the top's hold-buffer target (11.72% against under 8%); the scan, BIST
+and reset simulations, the chain description and the other 14 targets pass,
+and one negative run misses (the netlist scan simulation's flipped gate is
+not seen). Run r14 is no release: the top's
 ECO stage stopped once (RSZ-0060) and ran again at 1938b96 on the same
 folder, so it is not one `make signoff` at one commit. Release 1.0 has not
 been made. Every figure below is from run r14 unless it names another run.
