@@ -77,3 +77,7 @@ machine was otherwise idle.
 A fourteenth trial on a clean clone of commit 1938b96, with the top's new
 tree and ECO steps and run r13's record, passed 11 of 11 in 7 minutes 47
 seconds while the top of run r14 ran its ECO stage on ten threads.
+
+A fifteenth trial on a clean clone of commit 84b031c, with run r14's records
+and the per-check steps of ``make signoff``, passed 11 of 11 in 5 minutes 23
+seconds while the machine was otherwise idle.

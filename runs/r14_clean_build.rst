@@ -161,6 +161,15 @@ databases:
   gives that gate equal inputs. The capture compare needs a gate that its
   patterns reach, or more patterns; the miss stays listed.
 
+Hand-off views
+--------------
+
+``make handoff`` ran afterwards in the same checkout (at 2e0d05b's files for
+everything that it reads), 625 s: 27 of 27 view checks pass, and the
+MANIFEST lists 41 files (both levels' LEF, Liberty at SS, TT and FF, GDS,
+netlist and SPEF; stand-alone SDC for every level, mode and corner; the
+chain description; the IR maps). The views are not a release's.
+
 What is still open
 ------------------
 
