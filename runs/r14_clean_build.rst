@@ -164,7 +164,7 @@ databases:
 Hand-off views
 --------------
 
-``make handoff`` ran afterwards in the same checkout (at 2e0d05b's files for
+``make handoff`` ran afterwards in the same checkout (at 693f40b's files for
 everything that it reads), 625 s: 27 of 27 view checks pass, and the
 MANIFEST lists 41 files (both levels' LEF, Liberty at SS, TT and FF, GDS,
 netlist and SPEF; stand-alone SDC for every level, mode and corner; the
