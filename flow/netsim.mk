@@ -11,11 +11,16 @@ TOP_SYNTH    ?= $(TOP)/1_synth.v
 
 NETSIM_DIR := build/netsim
 NETSIM     := python3 scripts/netsim/netsim.py --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST)
-NETSIM_CHAINS := --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS) \
-  --lane-synth $(LANE_SYNTH) --top-synth $(TOP_SYNTH)
 
-# A lane register whose D input an AND2 drives. With the OR2 in its place, every lane
-# captures a wrong bit there from the run's patterns (seed 7).
+# load, capture and unload patterns, each capture compared bit for bit
+NETSIM_CAPTURES := 8
+NETSIM_CHAINS := --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS) \
+  --lane-synth $(LANE_SYNTH) --top-synth $(TOP_SYNTH) --captures $(NETSIM_CAPTURES)
+
+# A lane register whose D input an AND2 drives, the synchronous reset of u_control.idle
+# (lane reset and requests_idle). The OR2 in its place shows only in a capture with the
+# lane reset released. One top register drives all four lane resets, and from seed 7 it
+# releases them in five of the eight captures on run r14 (captures 2, 4, 5, 7 and 8).
 NETSIM_SWAP := sju_lane/u_control.idle$$_SDFF_PN0_
 
 # One macro of each kind: lane 2's second prefetch memory, lane 3's return ring, the
@@ -49,7 +54,7 @@ netsim-scan-bad:
 	  > $(NETSIM_DIR)/scan_bad_capture.out 2>&1; status=$$?; cat $(NETSIM_DIR)/scan_bad_capture.out; \
 	  test $$status -eq 1 && grep -q '^FAIL netsim scan: ' $(NETSIM_DIR)/scan_bad_capture.out \
 	  && grep -qF 'netsim scan: capture: ' $(NETSIM_DIR)/scan_bad_capture.out \
-	  && grep '^netsim scan: capture: chain [0-9]* position [0-9]* u_lane[0-3]\.' $(NETSIM_DIR)/scan_bad_capture.out \
+	  && grep '^netsim scan: capture [0-9]*: chain [0-9]* position [0-9]* u_lane[0-3]\.' $(NETSIM_DIR)/scan_bad_capture.out \
 	    | grep -qF '$(lastword $(subst /, ,$(NETSIM_SWAP))) unloads'
 	@$(NETSIM) scan $(NETSIM_CHAINS) --work $(NETSIM_DIR)/scan_bad_enable --enable-late 8 \
 	  > $(NETSIM_DIR)/scan_bad_enable.out 2>&1; status=$$?; cat $(NETSIM_DIR)/scan_bad_enable.out; \

@@ -171,6 +171,8 @@ def bist(args):
 # Scan shift, capture and unload
 
 SETTLE_CYCLES = 8
+CAPTURES = 8
+MAX_CAPTURES = 16
 MACRO_MODELS = ("fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128")
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
@@ -487,13 +489,13 @@ def scan_timing(log, problems):
     return summary
 
 
-def scan_enable_timing(output, problems):
+def scan_enable_timing(output, problems, shifts):
     """The bench's report of every change of the internal scan enable after reset."""
     changes = re.findall(r"^NETSIM SCAN ENABLE (rose|fell) at (\S+) ns: (\d+) idle cycles before, "
                          r"(\d+|no pulse) after$", output, re.M)
     errors = re.findall(r"^NETSIM SCAN ERROR: .*$", output, re.M)
     problems += errors
-    if [edge for edge, _, _, _ in changes] != ["rose", "fell", "rose", "fell"]:
+    if [edge for edge, _, _, _ in changes] != ["rose", "fell"] * shifts:
         problems.append(f"internal scan enable changed {len(changes)} times after reset "
                         f"({' '.join(edge for edge, _, _, _ in changes)}), expected a rise and a fall per shift")
     if any(after == "no pulse" for _, _, _, after in changes):
@@ -504,9 +506,9 @@ def scan_enable_timing(output, problems):
             f"(at least 1 and {SETTLE_CYCLES})")
 
 
-def read_scan_log(path):
+def read_scan_log(path, captures):
     log = {"frames": [], "clocks": {group: [] for group in GROUPS}, "enable": [], "end": None,
-           "state": None, "unload": None}
+           "state": {}, "unload": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         try:
@@ -517,18 +519,20 @@ def read_scan_log(path):
             elif fields[0] == "E":
                 log["enable"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "S":
-                if not re.fullmatch(r"[01]+", fields[2]):
-                    raise ValueError(fields[2][:20])
-                log["state"] = fields[2][::-1]
+                if not re.fullmatch(r"[01]+", fields[3]) or int(fields[1]) in log["state"]:
+                    raise ValueError(fields[3][:20])
+                log["state"][int(fields[1])] = fields[3][::-1]
             elif fields[0] == "U":
-                log["unload"] = int(fields[2], 16)
+                log["unload"][int(fields[1])] = int(fields[3], 16)
             elif fields[0] == "END":
                 log["end"] = int(fields[1])
             else:
                 raise ValueError(fields[0])
         except (IndexError, KeyError, ValueError):
             raise RunError(f"{path}:{number}: cannot read '{line[:80]}'")
-    if log["end"] is None or len(log["enable"]) != 4 or log["state"] is None or log["unload"] is None:
+    numbers = list(range(1, captures + 1))
+    if (log["end"] is None or len(log["enable"]) != 2 * (captures + 1) or sorted(log["state"]) != numbers
+            or sorted(log["unload"]) != numbers):
         raise RunError(f"{path} ends early")
     return log
 
@@ -542,8 +546,8 @@ def chain_delay(inputs, outputs, minimum_overlap):
     return None, None
 
 
-def capture_reference(work, synth, layout, state, scan_in):
-    """State of the synthesized netlists after one clk edge from a given state."""
+def capture_reference(work, synth, layout, states, scan_ins):
+    """State of the synthesized netlists after one clk edge from each given state."""
     folder = work / "capture"
     folder.mkdir(exist_ok=True)
     library = cell_library(folder, synth)
@@ -551,21 +555,29 @@ def capture_reference(work, synth, layout, state, scan_in):
     sources = [library] + synth + macro_models() + [HERE / "scan_tb.sv"]
     image = icarus(folder, "capture", "netsim_capture_tb", sources, headers=[probes])
 
-    (folder / "state.bin").write_text(state[::-1] + "\n")
+    (folder / "state.bin").write_text("".join(state[::-1] + "\n" for state in states))
+    (folder / "scan_in.hex").write_text("".join(f"{scan_in:032x}\n" for scan_in in scan_ins))
+    (folder / "captured.bin").unlink(missing_ok=True)
     output = run_logged(["vvp", "-n", str(image), f"+state={folder / 'state.bin'}",
-                         f"+captured={folder / 'captured.bin'}", f"+scan_in={scan_in:032x}"],
+                         f"+scan_in={folder / 'scan_in.hex'}", f"+captured={folder / 'captured.bin'}",
+                         f"+captures={len(states)}"],
                         folder / "run.log", RUN_SECONDS)
-    loaded = re.search(r"^NETSIM CAPTURE LOADED (\d+) bits, (\d+) differ$", output, re.M)
-    pulses = re.search(r"^NETSIM CAPTURE PULSES" + r" (\d+)" * len(GROUPS) + "$", output, re.M)
-    if not loaded or not pulses or not (folder / "captured.bin").is_file():
-        raise RunError(f"no capture result in {folder / 'run.log'}")
-    if int(loaded.group(1)) != layout.bits or int(loaded.group(2)) != 0:
-        raise RunError(f"the reference took {loaded.group(2)} of {loaded.group(1)} loaded bits wrongly")
-    if [int(count) for count in pulses.groups()] != [1] * len(GROUPS):
-        raise RunError(f"the reference's capture edge gave {pulses.groups()} pulses to {', '.join(GROUPS)}")
-    captured = (folder / "captured.bin").read_text().split()[0][::-1]
-    if len(captured) != layout.bits:
-        raise RunError(f"{folder / 'captured.bin'} holds {len(captured)} bits, expected {layout.bits}")
+    loaded = re.findall(r"^NETSIM CAPTURE (\d+) LOADED (\d+) bits, (\d+) differ$", output, re.M)
+    pulses = re.findall(r"^NETSIM CAPTURE (\d+) PULSES" + r" (\d+)" * len(GROUPS) + "$", output, re.M)
+    numbers = [str(number) for number in range(1, len(states) + 1)]
+    if ([number for number, _, _ in loaded] != numbers or [row[0] for row in pulses] != numbers
+            or not (folder / "captured.bin").is_file()):
+        raise RunError(f"no capture result for each of the {len(states)} states in {folder / 'run.log'}")
+    for number, bits, differ in loaded:
+        if int(bits) != layout.bits or int(differ) != 0:
+            raise RunError(f"the reference took {differ} of {bits} loaded bits of state {number} wrongly")
+    for number, *counts in pulses:
+        if [int(count) for count in counts] != [1] * len(GROUPS):
+            raise RunError(f"the reference's capture edge of state {number} gave {counts} pulses to {', '.join(GROUPS)}")
+    captured = [line[::-1] for line in (folder / "captured.bin").read_text().split()]
+    if len(captured) != len(states) or any(len(line) != layout.bits for line in captured):
+        raise RunError(f"{folder / 'captured.bin'} holds {len(captured)} states of {sorted({len(l) for l in captured})} "
+                       f"bits, expected {len(states)} of {layout.bits}")
     return captured
 
 
@@ -611,114 +623,142 @@ def scan(args):
     sources = [library] + netlists + macro_models() + [HERE / "scan_tb.sv"]
     binary = verilate(work, "netsim_scan_tb", sources, headers=[probes], optimize=False)
 
-    # The first shift loads alternating and random data and is checked all through. The
-    # second unloads what the capture pulse took, then checks that the chains still shift.
-    loaded = longest + 300
-    unloaded = longest + 100
-    write_patterns(work / "patterns.hex", loaded + unloaded + 40, alternating=longest // 2, seed=7)
+    # The first shift loads alternating and random data and is checked all through. Every
+    # later one unloads what the last capture pulse took while it loads the next pattern,
+    # and checks that the chains still shift. The last shift only unloads.
+    captures = args.captures
+    if not 1 <= captures <= MAX_CAPTURES:
+        raise RunError(f"--captures takes 1 to {MAX_CAPTURES}, not {captures}")
+    first = longest + 300
+    later = longest + 100
+    rows = first + captures * later + 10 * (captures + 1)
+    write_patterns(work / "patterns.hex", rows, alternating=longest // 2, seed=7)
     log_path = work / "scan.log"
-    plusargs = [f"+patterns={work / 'patterns.hex'}", f"+log={log_path}", f"+frames1={loaded}", f"+frames2={unloaded}"]
+    plusargs = [f"+patterns={work / 'patterns.hex'}", f"+log={log_path}", f"+frames_first={first}",
+                f"+frames_next={later}", f"+captures={captures}"]
     if args.enable_late:
         plusargs.append(f"+enable_late={args.enable_late}")
     output = run_logged([str(binary)] + plusargs, work / "run.log", RUN_SECONDS)
     if "NETSIM SCAN FAIL" in output or "NETSIM SCAN RAN" not in output:
         line = next((l for l in output.splitlines() if l.startswith("NETSIM SCAN FAIL")), "no end of run")
         raise RunError(line)
-    log = read_scan_log(log_path)
-    if len(log["state"]) != layout.bits:
-        raise RunError(f"{log_path}: state of {len(log['state'])} bits, expected {layout.bits}")
+    log = read_scan_log(log_path, captures)
+    for number, state in sorted(log["state"].items()):
+        if len(state) != layout.bits:
+            raise RunError(f"{log_path}: state {number} of {len(state)} bits, expected {layout.bits}")
 
     problems = []
     for line in scan_timing(log, problems):
         print(f"netsim scan: {line}")
-    print(f"netsim scan: {scan_enable_timing(output, problems)}")
+    print(f"netsim scan: {scan_enable_timing(output, problems, captures + 1)}")
 
-    shift_one = [(scan_in, scan_out) for shift, _, scan_in, scan_out in log["frames"] if shift == 1]
-    shift_two = [(scan_in, scan_out) for shift, _, scan_in, scan_out in log["frames"] if shift == 2]
+    shifts = {shift: [(scan_in, scan_out) for number, _, scan_in, scan_out in log["frames"] if number == shift]
+              for shift in range(1, captures + 2)}
     chain_problems = []
-    loads = []
-    captured = {}
+    loads = {number: [] for number in range(1, captures + 1)}
+    captured = {number: {} for number in range(1, captures + 1)}
     for chain in range(CHAINS):
         length = lengths[chain]
         parity = length & 1
-        inputs = [(scan_in >> chain) & 1 for scan_in, _ in shift_one]
-        outputs = [(scan_out >> chain) & 1 for _, scan_out in shift_one]
-        delay, polarity = chain_delay(inputs, outputs, 64)
+        inputs = {shift: [(scan_in >> chain) & 1 for scan_in, _ in frames] for shift, frames in shifts.items()}
+        outputs = {shift: [(scan_out >> chain) & 1 for _, scan_out in frames] for shift, frames in shifts.items()}
+        delay, polarity = chain_delay(inputs[1], outputs[1], 64)
         if delay is None:
-            first = next((f for f in range(length - 1, len(outputs))
-                          if outputs[f] != inputs[f - length + 1] ^ parity), None)
-            chain_problems.append(f"chain {chain}: scan_out never follows scan_in, first wrong bit at frame {first} "
-                                  f"for length {length}")
+            first_wrong = next((f for f in range(length - 1, len(outputs[1]))
+                                if outputs[1][f] != inputs[1][f - length + 1] ^ parity), None)
+            chain_problems.append(f"chain {chain}: scan_out never follows scan_in, first wrong bit at frame "
+                                  f"{first_wrong} for length {length}")
             continue
         if delay + 1 != length or polarity != parity:
             chain_problems.append(f"chain {chain}: measured length {delay + 1} with {'inverted' if polarity else 'true'} "
                                   f"data, chains.json gives {length}")
             continue
 
-        # after the capture the chain still shifts
-        inputs_two = [(scan_in >> chain) & 1 for scan_in, _ in shift_two]
-        outputs_two = [(scan_out >> chain) & 1 for _, scan_out in shift_two]
-        wrong = [f for f in range(length - 1, len(outputs_two))
-                 if outputs_two[f] != inputs_two[f - length + 1] ^ parity]
+        # after every capture the chain still shifts
+        wrong = []
+        for shift in range(2, captures + 2):
+            wrong = [f for f in range(length - 1, len(outputs[shift]))
+                     if outputs[shift][f] != inputs[shift][f - length + 1] ^ parity]
+            if wrong:
+                chain_problems.append(f"chain {chain}: after capture {shift - 1}, {len(wrong)} wrong bits from "
+                                      f"frame {wrong[0]}")
+                break
         if wrong:
-            chain_problems.append(f"chain {chain}: after the capture, {len(wrong)} wrong bits from frame {wrong[0]}")
             continue
 
         # Every scan cell inverts, so the cell at position p holds the bit given p frames
         # before the last, inverted on even p. A captured bit leaves through the cells after
         # it: the last cell's before the first frame of the unload, the others one a frame.
-        for position in range(length):
-            loads.append((chain, position, 1 ^ inputs[-1 - position] ^ (position & 1)))
-        captured[(chain, length - 1)] = (log["unload"] >> chain) & 1
-        for frame in range(length - 1):
-            captured[(chain, length - 2 - frame)] = outputs_two[frame] ^ ((frame + 1) & 1)
+        for number in range(1, captures + 1):
+            for position in range(length):
+                loads[number].append((chain, position, 1 ^ inputs[number][-1 - position] ^ (position & 1)))
+            captured[number][(chain, length - 1)] = (log["unload"][number] >> chain) & 1
+            for frame in range(length - 1):
+                captured[number][(chain, length - 2 - frame)] = outputs[number + 1][frame] ^ ((frame + 1) & 1)
 
     problems += chain_problems
     print(f"netsim scan: {CHAINS - len(chain_problems)} of {CHAINS} chains give back their data after the "
-          f"length in chains.json, inverted on odd lengths")
+          f"length in chains.json, inverted on odd lengths, after each of {captures} captures")
 
     # load: every scan cell holds the bit that the patterns put there
-    state = list(log["state"])
+    states = []
     load_problems = []
-    for chain, position, stored in loads:
-        index = layout.scan[(chain, position)]
-        if layout.bit(log["state"], index) != str(stored):
-            load_problems.append(f"load: chain {chain} position {position} {layout.name(index)} holds "
-                                 f"{1 - int(layout.bit(log['state'], index))}, the patterns give {1 - stored}")
-        state[layout.entries[index][3]] = str(stored)
-    print(f"netsim scan: load: {len(loads) - len(load_problems)} of {len(loads)} scan cells hold the bit "
-          f"that the patterns and chains.json give")
+    for number in range(1, captures + 1):
+        sampled = log["state"][number]
+        state = list(sampled)
+        for chain, position, stored in loads[number]:
+            index = layout.scan[(chain, position)]
+            if layout.bit(sampled, index) != str(stored):
+                load_problems.append(f"load {number}: chain {chain} position {position} {layout.name(index)} holds "
+                                     f"{1 - int(layout.bit(sampled, index))}, the patterns give {1 - stored}")
+            state[layout.entries[index][3]] = str(stored)
+        states.append("".join(state))
+    total = sum(len(cells) for cells in loads.values())
+    print(f"netsim scan: load: {total - len(load_problems)} of {total} scan cells in {captures} patterns hold the "
+          f"bit that the patterns and chains.json give")
     problems += load_problems
 
-    # Capture: the reference starts from the loaded state as the patterns give it, with the
+    # Capture: the reference starts from each loaded state as the patterns give it, with the
     # final netlist's sequencer, synchronizers and macro read registers as sampled.
-    last_scan_in = shift_one[-1][0] if shift_one else 0
-    expected = capture_reference(work, synth, layout, "".join(state), last_scan_in)
-    unknown = [index for index in layout.scan.values() if expected[layout.entries[index][3]] not in "01"]
-    if unknown:
-        raise RunError(f"the reference leaves {len(unknown)} scan cells unknown after the capture, "
-                       f"first {layout.name(unknown[0])}")
+    scan_ins = [shifts[number][-1][0] if shifts[number] else 0 for number in range(1, captures + 1)]
+    expected = capture_reference(work, synth, layout, states, scan_ins)
     capture_problems = []
-    changed = 0
-    for (chain, position), observed in sorted(captured.items()):
-        index = layout.scan[(chain, position)]
-        reference_bit = int(layout.bit(expected, index))
-        changed += observed != int(state[layout.entries[index][3]])
-        if observed != reference_bit:
-            capture_problems.append(f"capture: chain {chain} position {position} {layout.name(index)} unloads "
-                                    f"{1 - observed}, the synthesized netlist captures {1 - reference_bit}")
-    print(f"netsim scan: capture: {len(captured) - len(capture_problems)} of {len(captured)} unloaded bits "
-          f"match the synthesized netlists' capture, {changed} differ from the loaded state")
-    if captured and changed == 0:
-        capture_problems.append("capture: no unloaded bit differs from the loaded state, so the capture pulse changed nothing")
+    compared = 0
+    matched = 0
+    for number in range(1, captures + 1):
+        reference_state = expected[number - 1]
+        unknown = [index for index in layout.scan.values() if reference_state[layout.entries[index][3]] not in "01"]
+        if unknown:
+            raise RunError(f"the reference leaves {len(unknown)} scan cells unknown after capture {number}, "
+                           f"first {layout.name(unknown[0])}")
+        mismatches = []
+        changed = 0
+        for (chain, position), observed in sorted(captured[number].items()):
+            index = layout.scan[(chain, position)]
+            reference_bit = int(layout.bit(reference_state, index))
+            changed += observed != int(states[number - 1][layout.entries[index][3]])
+            if observed != reference_bit:
+                mismatches.append(f"capture {number}: chain {chain} position {position} {layout.name(index)} unloads "
+                                  f"{1 - observed}, the synthesized netlist captures {1 - reference_bit}")
+        print(f"netsim scan: capture {number}: {len(captured[number]) - len(mismatches)} of {len(captured[number])} "
+              f"unloaded bits match the synthesized netlists' capture, {changed} differ from the loaded state")
+        compared += len(captured[number])
+        matched += len(captured[number]) - len(mismatches)
+        if captured[number] and changed == 0:
+            mismatches.append(f"capture {number}: no unloaded bit differs from the loaded state, so the capture "
+                              f"pulse changed nothing")
+        capture_problems += mismatches
+    print(f"netsim scan: capture: {matched} of {compared} unloaded bits in {captures} "
+          f"patterns match the synthesized netlists' capture")
     problems += capture_problems
 
     if problems:
-        for problem in problems[:20]:
+        for problem in problems[:40]:
             print(f"netsim scan: {problem}")
         raise CheckError(f"{len(problems)} scan problem(s), first: {problems[0]}")
     return (f"{CHAINS} chains, lengths {min(lengths.values())} to {longest} as in chains.json, frame and "
-            f"scan enable timing as specified, {len(captured)} captured bits as in the synthesized netlists")
+            f"scan enable timing as specified, {compared} captured bits in {captures} patterns as in the "
+            f"synthesized netlists")
 
 
 # Four-state reset run
@@ -777,6 +817,7 @@ def main():
     command.add_argument("--stop-gate", choices=GROUPS)
     command.add_argument("--swap-gate")
     command.add_argument("--enable-late", type=int)
+    command.add_argument("--captures", type=int, default=CAPTURES)
 
     command = commands.add_parser("bist")
     command.add_argument("--work", default="build/netsim/bist")

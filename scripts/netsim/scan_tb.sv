@@ -8,7 +8,7 @@ module netsim_scan_tb;
 
   initial test_mode = 1'b1;
 
-  localparam int ROWS = 4096;
+  localparam int ROWS = 8192;
   localparam int SETTLE_CYCLES = 8;
 
   logic [127:0] patterns [ROWS];
@@ -18,7 +18,9 @@ module netsim_scan_tb;
   int           row = 0;
   int           shift = 0;
   int           frames = 0;
-  int           frames_wanted [2];
+  int           frames_first;
+  int           frames_next;
+  int           captures;
   int           enable_late = 0;
 
   // internal scan enable against the group clocks
@@ -29,9 +31,9 @@ module netsim_scan_tb;
   int      idle_before;
   string   enable_edge;
 
-  // state of every register, sampled on each falling clk edge before the capture
+  // state of every register, sampled on each falling clk edge before a capture
   bit                    sampling = 1'b0;
-  bit                    sampled = 1'b0;
+  int                    sampled_shift = 0;
   logic [STATE_BITS-1:0] state_before;
 
   // $realtime loses its fraction in this cast under Verilator, so it goes through a variable.
@@ -61,11 +63,11 @@ module netsim_scan_tb;
     last_pulse_ps = now_ps();
     if (sampling && group == "shift_top") begin
       // bit by bit, because Verilator prints at most 8192 bits in one call
-      $fwrite(log_file, "S %0t ", $realtime);
+      $fwrite(log_file, "S %0d %0t ", shift, $realtime);
       for (int i = STATE_BITS - 1; i >= 0; i--) $fwrite(log_file, "%b", state_before[i]);
       $fwrite(log_file, "\n");
       sampling = 1'b0;
-      sampled = 1'b1;
+      sampled_shift = shift;
     end
   endfunction
 
@@ -92,7 +94,7 @@ module netsim_scan_tb;
         $display("NETSIM SCAN ERROR: internal scan enable %s at %.3f ns in the clk cycle of a group clock pulse",
                  enable_edge, $realtime);
       end
-      if (!scan_enable_internal && shift == 1 && !sampled) sampling = 1'b1;
+      if (!scan_enable_internal && shift <= captures && sampled_shift != shift) sampling = 1'b1;
     end
   end
 
@@ -135,7 +137,7 @@ module netsim_scan_tb;
     end
 
     idle = 0;
-    while (frames < frames_wanted[number - 1]) begin
+    while (frames < (number == 1 ? frames_first : frames_next)) begin
       seen = frames;
       @(negedge clk);
       idle = frames == seen ? idle + 1 : 0;
@@ -155,8 +157,9 @@ module netsim_scan_tb;
 
   initial begin
     if (!$value$plusargs("patterns=%s", pattern_file) || !$value$plusargs("log=%s", log_name)
-        || !$value$plusargs("frames1=%d", frames_wanted[0]) || !$value$plusargs("frames2=%d", frames_wanted[1])) begin
-      $display("NETSIM SCAN FAIL: +patterns, +log, +frames1 and +frames2 are required");
+        || !$value$plusargs("frames_first=%d", frames_first) || !$value$plusargs("frames_next=%d", frames_next)
+        || !$value$plusargs("captures=%d", captures)) begin
+      $display("NETSIM SCAN FAIL: +patterns, +log, +frames_first, +frames_next and +captures are required");
       $finish;
     end
     void'($value$plusargs("enable_late=%d", enable_late));
@@ -174,11 +177,14 @@ module netsim_scan_tb;
     repeat (10) @(negedge clk);
     enable_armed = 1'b1;
 
-    run_shift(1);
-
-    // The last cell of each chain shows its captured bit before the unload shifts it out.
-    $fdisplay(log_file, "U %0t %h", $realtime, scan_out);
-    run_shift(2);
+    // Each shift after the first unloads the last capture while it loads the next pattern,
+    // and the last one only unloads. The last cell of each chain shows its captured bit
+    // before the shift moves it out.
+    for (int number = 1; number <= captures; number++) begin
+      run_shift(number);
+      $fdisplay(log_file, "U %0d %0t %h", number, $realtime, scan_out);
+    end
+    run_shift(captures + 1);
 
     if (enable_pending) begin
       $display("NETSIM SCAN ENABLE %s at %.3f ns: %0d idle cycles before, no pulse after", enable_edge,
@@ -192,19 +198,24 @@ module netsim_scan_tb;
 
 endmodule
 
-// Capture of the synthesized netlists from the loaded state, the reference for the unload
+// Capture of the synthesized netlists from each loaded state, the reference for the unloads
 module netsim_capture_tb;
 
   `include "sju_bench.svh"
   `include "netsim_probes.svh"
 
-  logic [STATE_BITS-1:0] loaded [1];
+  localparam int MAX_CAPTURES = 16;
+
+  logic [STATE_BITS-1:0] loaded [MAX_CAPTURES];
+  logic [127:0]          scan_in_rows [MAX_CAPTURES];
   logic [STATE_BITS-1:0] state;
   string                 state_file;
+  string                 scan_in_file;
   string                 captured_name;
   int                    captured_file;
+  int                    captures;
   int                    pulses [5];
-  int                    differ = 0;
+  int                    differ;
 
   always @(posedge dut.\u_test_ctrl.u_gate_top .GCLK) pulses[0]++;
   always @(posedge dut.u_lane0.clk) pulses[1]++;
@@ -217,27 +228,36 @@ module netsim_capture_tb;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
     if (!$value$plusargs("state=%s", state_file) || !$value$plusargs("captured=%s", captured_name)
-        || !$value$plusargs("scan_in=%h", scan_in)) begin
-      $display("NETSIM CAPTURE FAIL: +state, +captured and +scan_in are required");
+        || !$value$plusargs("scan_in=%s", scan_in_file) || !$value$plusargs("captures=%d", captures)
+        || captures < 1 || captures > MAX_CAPTURES) begin
+      $display("NETSIM CAPTURE FAIL: +state, +scan_in, +captured and +captures of 1 to %0d are required", MAX_CAPTURES);
       $finish;
     end
-    $readmemb(state_file, loaded);
-
-    // load while clk is low, then the first rising edge at 0.5 ns is the capture
-    #0.1;
-    write_state(loaded[0]);
-    #0.1;
-    read_state(state);
-    for (int i = 0; i < STATE_BITS; i++) begin
-      if (state[i] !== loaded[0][i]) differ++;
-    end
-    $display("NETSIM CAPTURE LOADED %0d bits, %0d differ", STATE_BITS, differ);
-    @(posedge clk);
-    #0.2;
-    read_state(state);
-    $display("NETSIM CAPTURE PULSES %0d %0d %0d %0d %0d", pulses[0], pulses[1], pulses[2], pulses[3], pulses[4]);
+    $readmemb(state_file, loaded, 0, captures - 1);
+    $readmemh(scan_in_file, scan_in_rows, 0, captures - 1);
     captured_file = $fopen(captured_name, "w");
-    $fdisplay(captured_file, "%b", state);
+
+    // Each state is loaded while clk is low, and the next rising edge is its capture.
+    for (int number = 1; number <= captures; number++) begin
+      if (number > 1) @(negedge clk);
+      #0.1;
+      scan_in = scan_in_rows[number - 1];
+      write_state(loaded[number - 1]);
+      #0.1;
+      read_state(state);
+      differ = 0;
+      for (int i = 0; i < STATE_BITS; i++) begin
+        if (state[i] !== loaded[number - 1][i]) differ++;
+      end
+      $display("NETSIM CAPTURE %0d LOADED %0d bits, %0d differ", number, STATE_BITS, differ);
+      for (int group = 0; group < 5; group++) pulses[group] = 0;
+      @(posedge clk);
+      #0.2;
+      read_state(state);
+      $display("NETSIM CAPTURE %0d PULSES %0d %0d %0d %0d %0d", number, pulses[0], pulses[1], pulses[2], pulses[3],
+               pulses[4]);
+      $fdisplay(captured_file, "%b", state);
+    end
     $fclose(captured_file);
     $finish;
   end
