@@ -14,6 +14,7 @@ FLAT_TOP_SPEF     ?= $(TOP)/9_final.spef
 FLAT_LANE_SPEF    ?= $(LANE)/9_final.spef
 FLAT_SDC          ?= constraints/sju_{mode}.sdc
 FLAT_CLOCK_TREE   ?= 1
+FLAT_PORT_SDC     ?= build/signoff/sju/timing/{mode}/{corner}/effective.sdc
 FLAT_DIR          ?= $(CHECKS_DIR)/flat_timing
 FLAT_SUMMARY      ?= $(CHECKS_DIR)/flat_timing.txt
 
@@ -21,7 +22,7 @@ FLAT_SUMMARY      ?= $(CHECKS_DIR)/flat_timing.txt
 flat_timing = $(PYTHON_EXE) scripts/flat_timing.py --modes "$(1)" --corners "$(2)" --sdc "$(3)" \
   --top-netlist "$(FLAT_TOP_NETLIST)" --lane-netlist "$(FLAT_LANE_NETLIST)" \
   --top-spef "$(FLAT_TOP_SPEF)" --lane-spef "$(FLAT_LANE_SPEF)" \
-  --clock-tree $(FLAT_CLOCK_TREE) --jobs 4 --output $(4) --summary $(5)
+  --port-sdc "$(FLAT_PORT_SDC)" --clock-tree $(FLAT_CLOCK_TREE) --jobs 4 --output $(4) --summary $(5)
 
 flat-timing:
 	@$(call flat_timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SDC),$(FLAT_DIR),$(FLAT_SUMMARY))

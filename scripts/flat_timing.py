@@ -33,6 +33,7 @@ def run(args, mode, corner, spef):
     environment = dict(os.environ, MODE=mode, CORNER=corner,
                        TOP_NETLIST=args.top_netlist, LANE_NETLIST=args.lane_netlist, SPEF_FILE=spef,
                        SDC_FILE=args.sdc.format(mode=mode), CLOCK_TREE=str(args.clock_tree),
+                       PORT_SDC=args.port_sdc.format(mode=mode, corner=corner),
                        RESULT=result, REPORT=os.path.join(args.output, f"{name}.rpt"))
     if os.path.exists(result):
         os.remove(result)
@@ -62,6 +63,8 @@ def main():
     parser.add_argument("--lane-spef", required=True, help="with {corner}")
     parser.add_argument("--lanes", default="u_lane0 u_lane1 u_lane2 u_lane3")
     parser.add_argument("--sdc", required=True, help="with {mode}")
+    parser.add_argument("--port-sdc", default="",
+                        help="with {mode} and {corner}: sign-off's constraints, whose port delays replace the SDC's")
     parser.add_argument("--clock-tree", type=int, default=1, help="0 times ideal clocks before the tree is built")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")

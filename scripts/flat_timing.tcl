@@ -69,7 +69,8 @@ set lane_count 4
 # Inputs
 set libraries [concat $::env(LIB_FILES_$corner) $::env(MACRO_LIBS)]
 set spef $::env(SPEF_FILE)
-set inputs [concat $libraries $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(SDC_FILE)]
+set port_sdc [expr {[info exists ::env(PORT_SDC)] ? $::env(PORT_SDC) : ""}]
+set inputs [concat $libraries $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(SDC_FILE) $port_sdc]
 if {$spef ne ""} {
   lappend inputs $spef
 }
@@ -128,6 +129,28 @@ if {[catch {
     set_propagated_clock [all_clocks]
   } else {
     lappend notes "ideal clocks, development only"
+  }
+
+  # Port budgets as the top is signed off and handed off
+  # The SDC counts them from the mean clock arrival at the registers that the session
+  # sees. Flat, that mean takes in the lanes' registers as well and lay 9.6 ps later at
+  # SS than at the top (run r14), so every port path read that much tighter than in
+  # sign-off. Each port's delays are therefore taken from the top sign-off's own
+  # constraints of this mode and corner, with their reference pins.
+  if {$port_sdc ne ""} {
+    set handle [open $port_sdc]
+    set port_delays [lsearch -all -inline -regexp [split [read $handle] \n] {^set_(input|output)_delay }]
+    close $handle
+    if {![llength $port_delays]} {
+      error "no port delays in $port_sdc"
+    }
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    foreach line $port_delays {
+      eval $line
+    }
+    lappend fields "port_delays=[llength $port_delays]"
+    puts $report "port delays: [llength $port_delays] lines of $port_sdc"
   }
 
   # The same 5% OCV as sign-off, and 10% on the macros with a typical view only
