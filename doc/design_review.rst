@@ -230,10 +230,12 @@ Second review
        netsim-scan`` checks that exactly one capture pulse reaches every
        group, nine ``clk`` edges after the last ``shift_lane3`` pulse, and
        that the chains unload changed data. Since a8ad744 it also compares
-       all 29,715 captured bits with the synthesized netlists' capture from
-       the same load, and holds the internal scan enable eight cycles after
-       each change; ``make netsim-scan-bad`` fails on a netlist with one AND2
-       made an OR2 and on an enable raised four cycles early. The register
+       every captured bit with the synthesized netlists' capture from the
+       same load, and holds the internal scan enable eight cycles after
+       each change. Since 9008e30 it does so for eight patterns (237,720
+       bits); ``make netsim-scan-bad`` fails on a netlist with one AND2
+       made an OR2 (seen in five of the eight captures on run r14) and on
+       an enable raised four cycles early. The register
        file's capture paths, clocked through the lite multiplexer in test
        mode, are timed in neither mode (doc/spec.rst, Scan and capture).
    * - S3

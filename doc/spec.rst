@@ -317,9 +317,14 @@ as the func mode holds it. Hold at capture is therefore the functional hold of
 than in functional operation, because every capture path was last launched by
 a shift pulse at least nine cycles earlier. The netlist scan simulation checks
 the protocol behind this: after each change of the internal scan enable eight
-``clk`` cycles pass before any group pulses, and every bit that the capture
+``clk`` cycles pass before any group pulses, and every bit that a capture
 loads is unloaded and compared with the capture of the synthesized netlists
-from the same load (29,715 bits on runs r10 and r11). One part is not covered.
+from the same load. It runs eight load, capture and unload patterns, each
+unload overlapped with the next load (237,720 bits, eight times the 29,715
+scan cells). Several patterns are needed because one top register drives all
+four lane resets: a pattern that loads it asserted holds every lane in reset,
+and on run r14 the single pattern of earlier runs did so, which hid a flipped
+gate behind the lanes' synchronous resets. One part is not covered.
 In test mode the lite clock multiplexer clocks the register file's 90 scan
 cells from the top's group clock instead of ``lite_clk``, so their paths at
 capture are timed in neither mode.
@@ -892,6 +897,16 @@ constraints without it, and flat timing is the check of these paths. On the
 lanes' inputs the views are optimistic at SS by 24 to 98 ps (the lane's
 input slew and its internal derate are not in a scalar constraint), so flat
 timing also stays the check of every path into a lane.
+
+Flat timing takes each port's delays from the top sign-off's constraints of
+the same mode and corner, with their reference pins. The SDC counts port budgets from the mean clock
+arrival at the registers that a session sees, and flat that mean takes in the
+lanes' registers as well. It lay 9.6 ps later at SS than at the top in
+run r14, so flat timing with its own mean read every port path that much
+tighter than the budgets that the block is signed off with
+(-8.9 ps at SS on ``join2_ready``, against +0.6 ps with sign-off's delays).
+On that path the view reads +47.8 ps at the lane's pin where flat timing
+reads +0.6 ps, an example of the optimism above.
 
 The top's ECO repairs on extracted parasitics, which only the routed nets
 have. The nets that an edit makes are estimated from placement at 1.5 times

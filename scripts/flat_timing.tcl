@@ -131,7 +131,7 @@ if {[catch {
     lappend notes "ideal clocks, development only"
   }
 
-  # Port budgets as the top is signed off and handed off
+  # Port budgets as the top is signed off
   # The SDC counts them from the mean clock arrival at the registers that the session
   # sees. Flat, that mean takes in the lanes' registers as well and lay 9.6 ps later at
   # SS than at the top (run r14), so every port path read that much tighter than in
