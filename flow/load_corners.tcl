@@ -65,6 +65,33 @@ proc setup_routing {} {
     set_global_routing_layer_adjustment M3 0.10
     set_global_routing_layer_adjustment M4-$top_layer 0.05
   }
+  # Only routing passes beside the lanes (hard placement blockages without rows), so a
+  # wire down one of these channels can have no repeater along the lane's whole height.
+  # In run r14 four scan wires from lane 0's north edge ran 156 um down the channel
+  # beside it on M3 (4.7 kohm) and read up to 0.414 ns of slew at SS against 0.32, with
+  # the ECO's repeaters for them legalised to the channel's ends. The channels give M3
+  # and M5 no capacity, so that their upright wires take M7, at about a third of M3's
+  # resistance a micron. On run r14's tree the global route then kept 315 um of M3 and M5
+  # in the channels, at their ends, against 3,077 um, with no overflow.
+  if {$::env(LEVEL) ne "sju_lane"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set channels 0
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      if {[$blockage isSoft]} {
+        continue
+      }
+      set box [$blockage getBBox]
+      set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+      foreach layer {M3 M5} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+      incr channels
+    }
+    if {$channels != 4} {
+      error "$channels channel blockages beside the lanes, 4 expected"
+    }
+  }
+
   # In a lane the layers above each macro keep no global-route capacity, so that its pins'
   # nets leave sideways on M4 rather than climbing over the macro's stacked pins, where the
   # detailed router found no path (DRT-0255, run r3). The top needs those layers over its
