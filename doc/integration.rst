@@ -330,7 +330,8 @@ mesh, and the bumps sit on them. The whole outline is therefore used on
 every layer from M1 to M9, and no chip signal may pass over the block. The
 block has no feed-through, so chip routing goes around it. Inside the block
 the top routes over the lanes on M7 only, because a lane's abstract
-obstructs M1 to M6 over its whole outline.
+obstructs M1 to M6 over its whole outline. The narrow gaps beside the lanes
+carry their upright wires on M7 too.
 
 Hand-off views
 --------------

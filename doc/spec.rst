@@ -653,6 +653,15 @@ under the lane's own ``join_`` pins, and crosses the refill bus on its way.
 The north channel carries job setup, requests, status, BIST and scan between
 the lanes and the column.
 
+Between lanes 0 and 1, between lanes 2 and 3, and between the outer lanes and
+the die's side edges the gaps are only 1.3 to 4.3 um wide and hold no rows,
+so a wire that runs down one of them from a lane's north edge to the south
+channel can get no repeater for the lane's full 146 um. On M3 such a wire has
+about 4.7 kohm and 36 fF, and in run r14 four of lane 0's scan wires read up
+to 0.414 ns of slew at their far ends (limit 0.32). From run r16 on, global
+routing gives these gaps no capacity on M3 and M5, so that their upright
+wires take M7, at about a third of M3's resistance a micron.
+
 Global routing derates the top's tracks by 20% on M2, 10% on M3 and 5% on
 M4 to M7, which leaves most of the channels' tracks to the buses. With a
 lane's derating the top overflowed in the south channel and over the lanes'
