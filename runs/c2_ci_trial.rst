@@ -81,3 +81,8 @@ seconds while the top of run r14 ran its ECO stage on ten threads.
 A fifteenth trial on a clean clone of commit 84b031c, with run r14's records
 and the per-check steps of ``make signoff``, passed 11 of 11 in 5 minutes 23
 seconds while the machine was otherwise idle.
+
+A sixteenth trial on a clean clone of commit 5680c12, with the netlist scan
+simulation's eight captures, flat timing's port delays from sign-off and the
+top's channel routing, passed 11 of 11 in 8 minutes 44 seconds while runs
+r15 and r16 built both levels side by side.
