@@ -45,8 +45,16 @@ proc repair_design {args} {
 # third round did so after 265 hold buffers on 493 endpoints within its margin, and lost
 # the round. At the top the round keeps the buffers placed up to the cap, says so, and
 # goes on to route; sign-off judges what hold is left.
+#
+# Setup repair at the top removes no buffer. In run r16 the second round stopped with
+# signal 11 in the resizer's tree stitching (rsz::Resizer::stitchTrees, called from the
+# buffer-removal move's slew estimate) at the clock gate _14834_/ENA. A buffer removed
+# from a routed database also joins two routed nets, whose wires must then be routed anew.
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
+  if {[lsearch -exact $args -setup] >= 0} {
+    lappend args -skip_buffer_removal
+  }
   if {[catch {flow_repair_timing {*}$args} message]} {
     if {[lsearch -exact $args -hold] >= 0 && [string match *RSZ-0060* $message]} {
       puts "hold repair stopped at its buffer cap: $message"
