@@ -240,3 +240,23 @@ record beside this file.
      - 0
      - 0
      - 3,018.5 (top)
+   * - r15
+     - 09f449d
+     - both
+     - from an empty build folder to sign-off (record ``runs/r15_r16_interrupted.rst``; reports lost with the machine): lane SIGNOFF PASS, top SIGNOFF FAIL on slack, open on electrical
+     - not recorded
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - -
+   * - r16
+     - 674765d
+     - both
+     - from an empty build folder; stopped in the top's second ECO round (signal 11 in setup repair)
+     - -3.7 (top, second ECO round's start, flow's margins)
+     - -
+     - -17.9 (same)
+     - 0 (top, channels)
+     - -
+     - -
