@@ -260,3 +260,13 @@ record beside this file.
      - 0 (top, channels)
      - -
      - -
+   * - r17
+     - fd04656
+     - both
+     - from an empty build folder, one ``make -j2 signoff``: SIGNOFF PASS at both levels in both IR cases, and with ``--release``; flat timing misses by 0.3 ps
+     - +3.7 func, +60.6 shift (top); +14.8 (lane)
+     - 0
+     - +5.6 (top, FF); +4.8 (lane, FF)
+     - 0
+     - 0
+     - 2,992.3 (top)

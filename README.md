@@ -8,30 +8,23 @@ that holds it) with union or intersection semantics on four 304-bit join
 streams. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as the top
 level `sju` with four instances of the hardened lane `sju_lane`.
 
-![Routed top level, run r14](runs/img/sju_routed_r14.png)
+![Routed top level, run r17](runs/img/sju_routed_r17.png)
 
-The picture shows the routed top of run r14: the four hardened lanes (tan),
+The picture shows the routed top of run r17: the four hardened lanes (tan),
 the return-buffer and descriptor memories (blue) in the central column, and
 the top's own cells (grey) around them and in the strips along the die's
 long edges.
 
-**Status: not signed off.** Run r14 built both levels from an empty build
-folder (commits 9fd5175 to 1938b96, `runs/r14_clean_build.rst`). The lane
-gives SIGNOFF PASS in both IR cases (28 checks passed) and equals run r10's
-lane byte for byte in netlist and DEF. The top passes slack and clocks in
-both IR cases (setup +2.9 ps at SS, hold +4.2 ps at FF, port skew 39.2 ps,
-clock slew 41.6 ps at TT) and stays open on one check, electrical: 4 pins
-over the slew limit on lane 0's scan outputs down the channel (0.414 ns
-against 0.32). Run again with the pending list brought up to date at 2e0d05b,
-each IR case reads SIGNOFF OPEN with 29 checks passed. Two of our own
-checks miss: flat timing (setup -8.9 ps at SS on `join2_ready` into lane 2)
-and the top's hold-buffer target (11.72% against under 8%); the scan, BIST
-and reset simulations, the chain description and the other 14 targets pass,
-and one negative run misses (the netlist scan simulation's flipped gate is
-not seen). Run r14 is no release: the top's
-ECO stage stopped once (RSZ-0060) and ran again at 1938b96 on the same
-folder, so it is not one `make signoff` at one commit. Release 1.0 has not
-been made. Every figure below is from run r14 unless it names another run.
+**Status: SIGNOFF PASS at sju_lane, sju_lane-shift, sju and sju-shift, and
+the release bars pass at all four** (run r17, one `make -j2 signoff` from an
+empty build folder at commit fd04656, `runs/r17_release_build.rst`). Top
+setup +3.7 ps at SS, hold +5.6 ps at FF, port skew 42.3 ps, clock slew 43.2
+ps at TT, no pin over a slew limit, DRC and LVS clean, IR drop 1.67% (union)
+and 0.67% (shift). Two of our own checks miss: flat timing (setup -0.3 ps at
+SS on `join2_ready` into lane 2) and the top's hold-buffer target (12.06%
+against under 8%). Release 1.0 waits on those two. The targets table below
+still holds run r14's figures where it names r14; run r17's are in its
+record.
 
 ## Targets
 
@@ -77,13 +70,10 @@ the chain description pass.
 
 The full list, with the resolved ones, is in `runs/open_items.rst`.
 
-- 4 pins over the slew limit on lane 0's scan outputs down the channel
-  (0.414 ns against 0.32), after a mid-wire repeater in the ECO
-  (`runs/r14_clean_build.rst`; tried in runs r11, r12 and r14).
-- Flat timing: setup -8.9 ps at SS on `join2_ready` into a clock gate in
-  lane 2, where the lane's view is optimistic (`runs/r14_clean_build.rst`).
-- Top hold buffers at 11.72% of cell area against under 8%; the ECO's third
-  round reached its buffer cap (`runs/r14_clean_build.rst`).
+- Flat timing: setup -0.3 ps at SS on `join2_ready` into a clock gate in
+  lane 2, where the lane's view is optimistic (`runs/r17_release_build.rst`).
+- Top hold buffers at 12.06% of cell area against under 8%; the ECO's third
+  round reached its buffer cap (`runs/r17_release_build.rst`).
 - The flipped-gate negative run of the netlist scan simulation is not seen
   by its capture compare: the captured pattern gives that gate equal inputs
   (`runs/r14_clean_build.rst`).
