@@ -74,10 +74,8 @@ The full list, with the resolved ones, is in `runs/open_items.rst`.
   lane 2, where the lane's view is optimistic (`runs/r17_release_build.rst`).
 - Top hold buffers at 12.06% of cell area against under 8%; the ECO's third
   round reached its buffer cap (`runs/r17_release_build.rst`).
-- The flipped-gate negative run of the netlist scan simulation is not seen
-  by its capture compare: the captured pattern gives that gate equal inputs
-  (`runs/r14_clean_build.rst`).
-- Release 1.0 has not been made: run r14 is not one clean run at one commit.
+- Release 1.0 has not been made: run r17 passes every sign-off run and the
+  release bars, and waits on the two misses above.
 - Port registers behind clock gates cannot be lifted; run r14 passed port
   skew at 39.2 ps, but its ECO read +52.7 ps at one such register before the
   last rounds (`runs/open_items.rst`).
