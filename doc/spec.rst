@@ -874,7 +874,16 @@ The macros' typical-only views ask 50 ps of hold at every corner on some
 1,200 top and 290 lane macro inputs. Rather than buffer each one, the macros'
 clock pins join the register tree after it is built and are aimed about 40 ps
 ahead of the registers that drive them, which their short input paths afford.
-The hold buffers that remain count against the 8% target.
+The hold buffers that remain count against the 8% target. The flow's
+dont-use list keeps the kit's fractional-drive cells out of every repair, and
+with them its hold buffers HB1xp67 to HB4xp67, so up to run r17 every hold
+repair used BUFx2 (run r17: 4,952 of them, 12.06% of the top's cell area). At
+FF and 1.44 fF a BUFx2 gives 12.8 ps on 0.0729 um2 and an HB4xp67 40.7 ps on
+0.1021 um2. From run r18 on the top's hold repairs may use the kit's RVT hold
+buffers (``HOLD_CELLS``), for the repair's length only; no other repair may.
+On run r18's top placement the tree stage's hold repair gave 1,337 HB4xp67
+cells on 136.5 um2 where it had given 3,030 BUFx2 cells on 220.9 um2, with
+the same hold slack (+5.4 ps in the flow's own timing).
 
 Lane views and the top's margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,9 +912,18 @@ arrival. The top's flow therefore counts the lanes' arcs early at 0.875 in
 place of 0.95, which is 23 ps on the 308 ps from a lane's clock pin to its
 request outputs at FF, and repairs hold against that. Sign-off reads the
 constraints without it, and flat timing is the check of these paths. On the
-lanes' inputs the views are optimistic at SS by 24 to 98 ps (the lane's
-input slew and its internal derate are not in a scalar constraint), so flat
-timing also stays the check of every path into a lane.
+lanes' inputs the scalar constraints that ``write_timing_model`` gives were
+optimistic at SS by 24 to 98 ps, because the model leaves out the lane's
+derates and measures from a pin with no slew. From run r18 on,
+``flow/view_margins.tcl`` measures every input's setup and hold constraint
+again in the session that wrote the model, with the constraints' derates and
+from an arrival at the clock port's ideal edge, at 10 ps of input slew and at
+the pins' slew limit, and writes each constraint as a table over the pin's
+slew with these two points, never below the model's own value. On the routed
+lane of run r18 this added 24.2 ps to the median setup constraint at SS and
+10 ps of slew (84.7 ps at 320 ps), and 17.7 ps to the median hold constraint
+at 10 ps, where the lane's clock tree carries its 5% of late derate. Flat
+timing stays the check of every path into a lane.
 
 Flat timing takes each port's delays from the top sign-off's constraints of
 the same mode and corner, with their reference pins. The SDC counts port budgets from the mean clock
