@@ -915,14 +915,18 @@ constraints without it, and flat timing is the check of these paths. On the
 lanes' inputs the scalar constraints that ``write_timing_model`` gives were
 optimistic at SS by 24 to 98 ps, because the model leaves out the lane's
 derates and measures from a pin with no slew. From run r18 on,
-``flow/view_margins.tcl`` measures every input's setup and hold constraint
-again in the session that wrote the model, with the constraints' derates and
-from an arrival at the clock port's ideal edge, at 10 ps of input slew and at
-the pins' slew limit, and writes each constraint as a table over the pin's
-slew with these two points, never below the model's own value. On the routed
-lane of run r18 this added 24.2 ps to the median setup constraint at SS and
-10 ps of slew (84.7 ps at 320 ps), and 17.7 ps to the median hold constraint
-at 10 ps, where the lane's clock tree carries its 5% of late derate. Flat
+``flow/view_margins.tcl`` measures every input's setup constraint again in
+the session that wrote the model, with the constraints' derates and from an
+arrival at the clock port's ideal edge, at 10 ps of input slew and at the
+pins' slew limit, and writes each as a table over the pin's slew with these
+two points, never below the model's own value. On the routed lane of run r18
+this added 24.2 ps to the median setup constraint at SS and 10 ps of slew
+(84.7 ps at 320 ps). The hold constraints stay as the model gives them:
+measured the same way they came out 9.1 ps higher at the median at FF, where
+the lane's clock tree carries its late derate, and on a trial global route of
+the top the repair could not add the hold that they asked on ``join0_ready``
+into lane 0. The views are therefore optimistic on hold into the lanes by
+about that much, and flat
 timing stays the check of every path into a lane.
 
 Flat timing takes each port's delays from the top sign-off's constraints of

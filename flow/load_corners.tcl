@@ -116,7 +116,9 @@ proc setup_routing {} {
 # at the top in run r17, 12.06% of its cell area. At FF and 1.44 fF a BUFx2 gives 12.8 ps
 # on 0.0729 um2 and an HB4xp67 40.7 ps on 0.1021 um2, 2.3 times the delay for the area.
 # Where HOLD_CELLS names them, each hold repair may use them, and nothing else may: they
-# are allowed for the repair's length only.
+# are allowed for the repair's length only. The repair takes one cell, HB4xp67, whose
+# delay at SS is about 100 ps, more than some paths' setup slack, so the same repair runs
+# once more with BUFx2 for what is left.
 if {[info exists ::env(HOLD_CELLS)] && [info commands flow_hold_cells_repair_timing] eq ""} {
   rename repair_timing flow_hold_cells_repair_timing
   proc repair_timing {args} {
@@ -130,6 +132,9 @@ if {[info exists ::env(HOLD_CELLS)] && [info commands flow_hold_cells_repair_tim
     unset_dont_use $cells
     set failed [catch {flow_hold_cells_repair_timing {*}$args} message options]
     set_dont_use $cells
-    return -options $options $message
+    if {$failed} {
+      return -options $options $message
+    }
+    return [flow_hold_cells_repair_timing {*}$args]
   }
 }

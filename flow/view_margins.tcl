@@ -1,19 +1,26 @@
-# Setup and hold constraints of the lane's timing view, measured with the constraints'
-# derates and over the input slew.
+# Setup constraints of the lane's timing view, measured with the constraints' derates and
+# over the input slew.
 #
 # write_timing_model gives each input one scalar setup and hold constraint, measured with
 # the on-chip-variation derates set aside and with no slew at the pin. At the top a lane
 # input is driven through a channel wire, and the lane's paths carry 5% of derate, so the
 # scalar constraint read the paths into a lane too short: run r14's flat timing read
 # +0.6 ps on join2_ready into lane 2 where the view gave +47.8 ps, and run r17 missed by
-# 0.3 ps there. This file measures each input's constraints in the session that wrote the
-# model, with every derate of the constraints, from an arrival at the clock port's ideal
-# edge as the model counts it, at two input slews: VIEW_SLEW_LOW and the pins' slew limit.
-# Each scalar constraint becomes a table over the constrained pin's slew with these two
-# points, never below the model's own value. Clock uncertainty is left out, as in the
+# 0.3 ps there. This file measures each input's setup constraint in the session that wrote
+# the model, with every derate of the constraints, from an arrival at the clock port's
+# ideal edge as the model counts it, at two input slews: 10 ps and the pins' slew limit.
+# Each scalar setup constraint becomes a table over the constrained pin's slew with these
+# two points, never below the model's own value. Clock uncertainty is left out, as in the
 # model, since the top adds its own.
+#
+# The hold constraints stay as the model gives them. Measured the same way they came out
+# 9.1 ps higher at the median at FF (the lane's clock tree with its late derate), and on
+# run r18's global route the top could not repair the hold that they asked on
+# join0_ready into lane 0: the port's buffer drives the lane's pin, and neither the kit's
+# hold buffers nor BUFx2 went in. Hold into the lanes is judged by flat timing, with every
+# derate on both netlists.
 
-# view_margin_measure INPUTS CLOCK SLEW: dict {port rise|fall setup|hold} -> margin (ps)
+# view_margin_measure INPUTS CLOCK SLEW: dict {port rise|fall setup} -> margin (ps)
 proc view_margin_measure {inputs clock slew} {
   set period [get_property [get_clocks $clock] period]
   set_input_transition $slew $inputs
@@ -21,7 +28,7 @@ proc view_margin_measure {inputs clock slew} {
   foreach port $inputs {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      foreach {check delay} {setup max hold min} {
+      foreach {check delay} {setup max} {
         set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1]
         set worst ""
         foreach end $ends {
@@ -33,8 +40,8 @@ proc view_margin_measure {inputs clock slew} {
         if {$worst eq ""} {
           continue
         }
-        # setup: slack = period + clock latency - setup time - data; hold: data - latency - hold
-        set margin [expr {$check eq "setup" ? $period - $worst : -$worst}]
+        # slack = period + clock latency - setup time - data
+        set margin [expr {$period - $worst}]
         dict set margins [list $name $edge $check] $margin
       }
     }
@@ -83,7 +90,7 @@ proc view_margins {path clock slew_low slew_high report} {
     }
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
       set check ""
-    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {[regexp {^\s*timing_type : (setup)_rising;} $line -> check]} {
     } elseif {[regexp {^\s*timing_type :} $line]} {
       set check ""
     } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
