@@ -270,3 +270,13 @@ record beside this file.
      - 0
      - 0
      - 2,992.3 (top)
+   * - r18
+     - ea5f2a6, with 3fdca59's scripts copied in
+     - both, top to global route
+     - trial of derated lane views and the kit's hold buffers (``runs/r18_trial_views_hold_cells.rst``); tree-stage hold cells 136.45 um2 against 220.89 um2 with BUFx2
+     - -1.3 (top, global route, flow's timing)
+     - -
+     - -7.6 (top, global route, ``join0_ready`` into lane 0)
+     - -
+     - -
+     - -
