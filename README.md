@@ -22,50 +22,53 @@ setup +3.7 ps at SS, hold +5.6 ps at FF, port skew 42.3 ps, clock slew 43.2
 ps at TT, no pin over a slew limit, DRC and LVS clean, IR drop 1.67% (union)
 and 0.67% (shift). Two of our own checks miss: flat timing (setup -0.3 ps at
 SS on `join2_ready` into lane 2) and the top's hold-buffer target (12.06%
-against under 8%). Release 1.0 waits on those two. The targets table below
-still holds run r14's figures where it names r14; run r17's are in its
-record.
+against under 8%). Release 1.0 waits on those two. Commits 3fdca59 and
+b69809c address both (derated setup constraints in the lane's views, the
+kit's hold buffers in the top's hold repair; trial in
+`runs/r18_trial_views_hold_cells.rst`), and run r19 builds them from an empty
+folder. The targets table gives run r17's figures where it names r17.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r14, as r10 |
-| Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps, as run r10's reports give them (commit d298425 had put +170.8 and +253.1 here, which no report holds) | r14, r10 |
-| Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r14, as r10 |
-| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +2.9, +110.7, +167.8 ps (TNS 0); shift +40.8, +158.2, +202.8 ps | r14 |
-| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +30.5, +12.3, +4.2 ps; shift +31.4, +15.5, +6.4 ps | r14 |
+| Lane setup, SS (func, shift, bist) | WNS >= 0 | +14.8, +233.1, +14.8 ps (sign-off, extracted; TNS 0) | r17, as r10 |
+| Lane setup, TT and FF (func) | WNS >= 0 | +136.7 and +181.4 ps | r17, as r10 |
+| Lane hold, SS, TT, FF (every mode) | WNS >= 0 | +23.8, +15.6, +4.8 ps | r17, as r10 |
+| Top setup, SS, TT, FF (func, bist) | WNS >= 0 | +3.7, +121.2, +179.4 ps (TNS 0); shift +60.6, +153.5, +198.4 ps | r17 |
+| Top hold, SS, TT, FF (func, bist) | WNS >= 0 | +29.3, +13.7, +5.6 ps; shift +29.6, +16.7, +5.6 ps | r17 |
 | Register clock | 500 MHz, synchronous 2:1 | constrained; timed at the top's tree stage | r4 |
-| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r14 (bench of every sign-off run) |
-| Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,694 placed | r14, as r10 |
-| Top's own cells | about 16,000 (lock: 32,000) | 22,917 placed | r14 |
-| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 9.9% (2,272 of 22,917) | r14 |
-| Hold buffers | under 8% of cell area | lane 4.48% (223.6 of 4,988.0 um2, 3,067 cells), top 11.72% (353.8 of 3,018.5 um2, 4,853 cells), miss at the top | r14 |
+| Throughput | >= 3,960 elements per 1,000 cycles | 3,977 | r17 (bench of every sign-off run) |
+| Lane cells | about 26,000 (lock: 52,000) | 25,637 logic cells, 32,694 placed | r17, as r10 |
+| Top's own cells | about 16,000 (lock: 32,000) | 22,893 placed | r17 |
+| SLVT share | at most 35% of cells | lane 15.5% (5,056 of 32,694), top 9.9% (2,264 of 22,893) | r17 |
+| Hold buffers | under 8% of cell area | lane 4.48% (3,067 cells), top 12.06% (361.00 of 2,992.27 um2, 4,952 cells), miss at the top | r17 |
 | Lane utilization | 54% | 53.8% routed (sign-off) | r10 |
 | Outline | 2.5:1 | 425.25 x 170.10 um (2.500:1), top utilization 76.4%; lane 74.304 x 146.340 um | r14 |
 | Top channels | at most 12 um | 11.88 um widest | r14 |
 | South-edge pin order | the combine unit's order | 1,774 pins in order | r14 |
 | Scan chains | at most 240, lengths within one | 128 chains of 232 or 233 (lane segments of 51 or 52); 512 lane crossings, each through a lockup latch | r14 |
-| Top clock-pin slew at TT | at most 60 ps | 41.6 ps | r14 |
-| Top port registers | within 50 ps of their clock's mean | 39.2 ps (498 clk port registers) | r14 |
-| Top signal slew | Liberty limits | 4 pins over at SS, worst 0.414 ns against 0.32, miss | r14 |
-| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.71% (VSS) at 120.5 mW, sum 2.10% | r14 |
-| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.67% (VDD) at 55.4 mW, sum 0.90% | r14 |
-| Lane DRC, LVS | clean | 0 violations (18,713 stock markers), LVS clean, router clean | r14 |
-| Lane clock-pin slew at TT | at most 60 ps | 43.6 ps | r14 |
-| Top DRC, LVS | clean | DRC clean, LVS clean, router clean | r14 |
+| Top clock-pin slew at TT | at most 60 ps | 43.2 ps | r17 |
+| Top port registers | within 50 ps of their clock's mean | 42.3 ps | r17 |
+| Top signal slew | Liberty limits | 0 pins over; worst `scan_out_buffer_12/Y` 0.305 ns against 0.32 | r17 |
+| Static IR drop, union case | lane 0.4%, top 2.0%, sum 2.4% at peak | lane 0.38% (VDD) at 22.6 mW, top 1.67% (VSS) at 120.5 mW, sum 2.05% | r17 |
+| Static IR drop, shift case | as above | lane 0.23% (VSS) at 12.4 mW, top 0.67% (VDD) at 55.4 mW, sum 0.90% | r17 |
+| Lane DRC, LVS | clean | 0 violations (18,713 stock markers), LVS clean | r17 |
+| Lane clock-pin slew at TT | at most 60 ps | 43.6 ps | r17 |
+| Top DRC, LVS | clean | 0 violations (154,466 stock markers, 155 of 774 windows), LVS clean | r17 |
 | Mutants | 85% of 30, 70% of 20 control | lane 96.7% and 100%; top 96.7% and 95.0% (29 of 30, 19 of 20) | r14 |
 | Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4% (runs r10 and r12; the RTL has not changed since); in CI | r10, r12 |
 
 The IR sums are those of the targets script, which reads each level's worst
 rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%. On
-run r14's final netlists, flat timing passes in shift at every corner and in
-func and bist at TT and FF, and misses setup at SS by 8.9 ps (TNS -22.7 ps)
-on `join2_ready` into a clock gate inside lane 2, a path whose lane view is
-optimistic at SS; sign-off at the top, on the views, reads that mode +2.9
-ps. The scan shift and capture through all 128 chains (29,715 captured bits
-compared), the BIST of all 13 macros, the four-state reset simulation and
-the chain description pass. 
+run r17's final netlists, flat timing passes in shift at every corner and in
+func and bist at TT and FF, and misses setup at SS by 0.3 ps (TNS -0.3 ps)
+on `join2_ready` into a clock gate inside lane 2, a path whose lane view was
+optimistic at SS; sign-off at the top, on the views, reads that mode +3.7
+ps. The scan shift and capture through all 128 chains (237,720 captured bits
+in 8 patterns), the BIST of all 13 macros, the four-state reset simulation
+and the chain description pass (run r17).
+
 ## Open items
 
 The full list, with the resolved ones, is in `runs/open_items.rst`.
