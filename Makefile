@@ -239,7 +239,7 @@ STAGE_SDC_8_eco := yes
 # The top's back end runs on eight threads, the lane's on four, and the detailed routing of
 # both (the route and ECO stages) on ten; each run repeats at its counts.
 ROUTE_THREADS := 10
-TOP_BACKEND_ENV := THREADS=8 HOLD_CELLS=HB*xp67_ASAP7_75t_R LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
+TOP_BACKEND_ENV := THREADS=8 LANE_LIB=$(LANE)/sju_lane_SS.lib LANE_LIB_FF=$(LANE)/sju_lane_FF.lib LANE_LATENCY_FILE=$(LANE)/sju_lane_SS.latency \
   TOP_GROUP_GATE=u_test_ctrl.u_gate_top CLOCK_MUX=u_test_ctrl.u_lite_clock_mux LANE_CLOCK_REPEAT_UM=50
 
 # backend DIR,LEVEL,SDC,SDC_FILES,OPENROAD_ENV,EXTRA_INPUTS,LEFS,GDS

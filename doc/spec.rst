@@ -879,11 +879,18 @@ dont-use list keeps the kit's fractional-drive cells out of every repair, and
 with them its hold buffers HB1xp67 to HB4xp67, so up to run r17 every hold
 repair used BUFx2 (run r17: 4,952 of them, 12.06% of the top's cell area). At
 FF and 1.44 fF a BUFx2 gives 12.8 ps on 0.0729 um2 and an HB4xp67 40.7 ps on
-0.1021 um2. From run r18 on the top's hold repairs may use the kit's RVT hold
-buffers (``HOLD_CELLS``), for the repair's length only; no other repair may.
-On run r18's top placement the tree stage's hold repair gave 1,337 HB4xp67
-cells on 136.5 um2 where it had given 3,030 BUFx2 cells on 220.9 um2, with
-the same hold slack (+5.4 ps in the flow's own timing).
+0.1021 um2. Run r18's trial let the top's hold repairs use the kit's RVT
+hold buffers (``HOLD_CELLS``), for the repair's length only: on its
+placement the tree stage gave 1,337 HB4xp67 cells on 136.5 um2 where it had
+given 3,030 BUFx2 cells on 220.9 um2, with the same hold slack (+5.4 ps in
+the flow's own timing). Run r19 built that from an empty folder and reached
+6.3% of the top's cell area in hold cells after detailed routing, but its
+first ECO round started at -20.5 ps of setup on the AXI read data's input
+registers and its second at -97.0 ps (181 endpoints): an HB4xp67 gives about
+40 ps at FF, so a path that needs a little hold gets much more, and at SS
+each cell costs well over twice its FF delay. No level sets ``HOLD_CELLS``
+after run r19 (``runs/r19_hold_cells.rst``); the hold-buffer target stays
+open.
 
 Lane views and the top's margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -280,3 +280,13 @@ record beside this file.
      - -
      - -
      - -
+   * - r19
+     - b69809c
+     - both
+     - from an empty build folder with the kit's hold buffers at the top (``runs/r19_hold_cells.rst``); stopped in the top's second ECO round; no sign-off run
+     - -97.0 (top, second ECO round's start, flow's margins)
+     - -10,856.3 (same)
+     - -47.1 (same)
+     - -
+     - -
+     - 2,777.2 (top, detailed route)
