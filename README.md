@@ -22,11 +22,13 @@ setup +3.7 ps at SS, hold +5.6 ps at FF, port skew 42.3 ps, clock slew 43.2
 ps at TT, no pin over a slew limit, DRC and LVS clean, IR drop 1.67% (union)
 and 0.67% (shift). Two of our own checks miss: flat timing (setup -0.3 ps at
 SS on `join2_ready` into lane 2) and the top's hold-buffer target (12.06%
-against under 8%). Release 1.0 waits on those two. Commits 3fdca59 and
-b69809c address both (derated setup constraints in the lane's views, the
-kit's hold buffers in the top's hold repair; trial in
-`runs/r18_trial_views_hold_cells.rst`), and run r19 builds them from an empty
-folder. The targets table gives run r17's figures where it names r17.
+against under 8%). Release 1.0 waits on those two. Commit 3fdca59 puts
+derated setup constraints into the lane's views (against the flat-timing
+miss) and let the top's hold repair use the kit's hold buffers; run r19
+(`runs/r19_hold_cells.rst`) built that from an empty folder, reached 6.33%
+hold cells after routing but lost 97 ps of setup in the ECO, and was
+stopped, so the hold buffers are off again. Run r20 (`runs/r20_top_views.rst`)
+rebuilds the top on run r19's lane with the new views alone. The targets table gives run r17's figures where it names r17.
 
 ## Targets
 
