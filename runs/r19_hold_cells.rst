@@ -24,7 +24,12 @@ Lane: placement 85 s, tree 119 s, global route 155 s, detailed route 1,817 s,
 ECO 1,534 s, views 103, 103 and 99 s. ``join_ready`` at SS: setup 95.8 ps
 (rise) in the model, 114.8 ps at 10 ps and 174.2 ps at 320 ps in the view.
 Run r18's lane, built from an empty folder at ea5f2a6 from the same lane
-sources, had 96.3 ps there, so the two lanes are not the same.
+sources, had 96.3 ps there (and 32,699 cells on 4,988.34 um2 by the trial's
+own count), so the two lanes are not the same. Run r19's lane is run r17's
+by sign-off's figures: ``signoff run signoff/sju_lane.toml`` on it (during run
+r20, five cores, 1,039 s) gives SIGNOFF PASS, 28 passed, with 32,694 placed
+cells on 4,987.98 um2 and every slack of run r17 (setup +14.8 / +136.7 /
++181.4 ps, hold +23.8 / +15.6 / +4.8 ps, shift setup +233.1 ps at SS).
 
 Top, the flow's own timing at SS:
 
