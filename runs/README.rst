@@ -290,3 +290,13 @@ record beside this file.
      - -
      - -
      - 2,777.2 (top, detailed route)
+   * - r20
+     - b69809c with 6401a12's Makefile (run r19's folder)
+     - top, from its tree stage
+     - trial of the derated lane views alone (``runs/r20_top_views.rst``); lane sign-off PASS both cases; the top's third ECO round still routing at the record
+     - -8.6 (top, third ECO round's start, flow's margins)
+     - -
+     - -14.2 (same)
+     - -
+     - -
+     - 2,837.7 (top, detailed route)
