@@ -28,7 +28,12 @@ miss) and let the top's hold repair use the kit's hold buffers; run r19
 (`runs/r19_hold_cells.rst`) built that from an empty folder, reached 6.33%
 hold cells after routing but lost 97 ps of setup in the ECO, and was
 stopped, so the hold buffers are off again. Run r20 (`runs/r20_top_views.rst`)
-rebuilds the top on run r19's lane with the new views alone. The targets table gives run r17's figures where it names r17.
+rebuilt the top on run r19's lane with the new views alone: the lane passes
+both sign-off runs with them, and the top's flow reads `join0_ready` short of
+hold into lane 0; its ECO had not finished at the record, so no sign-off or
+flat timing of the top exists after run r17. The signed-off state is run
+r17's, and the main branch now differs from fd04656 in the lane's views
+(`flow/view_margins.tcl`), which no top sign-off has judged. The targets table gives run r17's figures where it names r17.
 
 ## Targets
 
@@ -76,14 +81,22 @@ and the chain description pass (run r17).
 The full list, with the resolved ones, is in `runs/open_items.rst`.
 
 - Flat timing: setup -0.3 ps at SS on `join2_ready` into a clock gate in
-  lane 2, where the lane's view is optimistic (`runs/r17_release_build.rst`).
-- Top hold buffers at 12.06% of cell area against under 8%; the ECO's third
-  round reached its buffer cap (`runs/r17_release_build.rst`).
+  lane 2, where the lane's view was optimistic (`runs/r17_release_build.rst`).
+  The views now carry derated setup constraints over the input slew
+  (b69809c); no routed top has been judged with them (`runs/r20_top_views.rst`).
+- Top hold buffers at 12.06% of cell area against under 8%
+  (`runs/r17_release_build.rst`). The kit's hold buffers gave 6.33% after
+  routing but cost 97 ps of setup (`runs/r19_hold_cells.rst`); BUFx2 again
+  from 6401a12.
+- With the new views the top's flow reads `join0_ready` short of hold into
+  lane 0, which its hold repair barely reaches (`runs/r20_top_views.rst`).
+- The ECO's setup repair reads the AXI read clock gate `_14834_/ENA` about
+  95 ps worse than extracted timing without an edit (runs r19 and r20).
 - Release 1.0 has not been made: run r17 passes every sign-off run and the
   release bars, and waits on the two misses above.
-- Port registers behind clock gates cannot be lifted; run r14 passed port
-  skew at 39.2 ps, but its ECO read +52.7 ps at one such register before the
-  last rounds (`runs/open_items.rst`).
+- The lane is not always the same when built from an empty folder (run r18's
+  differed; runs r14, r17 and r19 equal run r10's).
+- Port registers behind clock gates cannot be lifted (`runs/open_items.rst`).
 - The register file's capture paths in test mode are timed in neither mode
   (`doc/spec.rst`, Scan and capture).
 - Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
