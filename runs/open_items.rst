@@ -6,6 +6,31 @@ commit e801f20) on the lane of run r10 (commit 7065128). The first gives what
 run r12 changed. Each sign-off miss stands in ``signoff/pending`` with its
 figure.
 
+After runs r18 to r20
+---------------------
+
+Run r18 (``runs/r18_trial_views_hold_cells.rst``) tried two changes to global
+route, run r19 (``runs/r19_hold_cells.rst``) built them from an empty folder
+and was stopped in the top's ECO, and run r20 (``runs/r20_top_views.rst``)
+rebuilt the top on run r19's lane with the first change alone.
+
+Closed: none of run r17's misses.
+
+Open:
+
+- Flat timing's -0.3 ps into lane 2 (run r17). The lane's views carry
+  derated setup constraints over the input slew from b69809c on; no routed
+  top has been judged with them.
+- The top's hold buffers at 12.06% (run r17). The kit's hold buffers gave
+  6.33% after routing in run r19 but cost 97 ps of setup on the AXI read
+  data's input registers, so they are off again.
+- With the new views the top reads ``join0_ready`` short of hold into lane 0
+  from global route on (run r20: -12.5 ps there, -22.5 ps at the ECO's
+  start), and the hold repair reaches it only in part.
+- The ECO's setup repair reads ``_14834_/ENA`` about 95 ps worse than the
+  extracted start without an edit (runs r19 and r20).
+- Run r18's lane differed from runs r17 and r19 built from the same sources.
+
 After runs r13 and r14
 ----------------------
 
