@@ -52,10 +52,15 @@ Top, the flow's own timing at SS
      - -8.6
      - -14.2
      - 190 hold buffers; 7 far ends of long wires, 2 repeaters; 8 dead clock buffers removed
+   * - ECO, fourth round
+     - -64.2
+     - -14.6
+     - read at 00:23 UTC, after the third round's routing; the round was still running when the session's runs ended
 
-The third round's detailed routing was still running at 23:58, in its 19th
-guide iteration, and the fourth round, the final stage, the top's sign-off
-runs and flat timing had not run when this record was written. Whether the
+The third round's detailed routing ran until about 00:20 (past its 19th
+guide iteration); the fourth round started at -64.2 ps of setup, and it, the
+final stage, the top's sign-off runs and flat timing had not finished when
+this record was written. Whether the
 derated setup constraints close flat timing's miss of run r17 is therefore
 not known from this run.
 
