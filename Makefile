@@ -108,7 +108,7 @@ $(LANE)/stamps/5_place: FORCE
 $(LANE)/stamps/6_abstract_lef: FORCE
 	$(call stamp,$@,flow/abstract.tcl,)
 $(LANE)/stamps/6_abstract: FORCE
-	$(call stamp,$@,flow/abstract.tcl flow/view_margins.tcl $(LANE_SDC_FILES),$(VIEW_VARIABLES) LANE_SDC)
+	$(call stamp,$@,flow/abstract.tcl $(LANE_SDC_FILES),$(VIEW_VARIABLES) LANE_SDC)
 
 $(TOP)/stamps/1_synth: FORCE
 	$(call stamp,$@,$(TOP_SOURCES) $(wildcard flow/yosys/*),$(SYNTH_VARIABLES))

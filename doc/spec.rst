@@ -888,9 +888,9 @@ the flow's own timing). Run r19 built that from an empty folder and reached
 first ECO round started at -20.5 ps of setup on the AXI read data's input
 registers and its second at -97.0 ps (181 endpoints): an HB4xp67 gives about
 40 ps at FF, so a path that needs a little hold gets much more, and at SS
-each cell costs well over twice its FF delay. No level sets ``HOLD_CELLS``
-after run r19 (``runs/r19_hold_cells.rst``); the hold-buffer target stays
-open.
+each cell costs well over twice its FF delay. The mechanism was withdrawn
+after run r19 (``runs/r19_hold_cells.rst``), every hold repair uses BUFx2
+again as in run r17, and the hold-buffer target stays open.
 
 Lane views and the top's margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,19 +921,21 @@ request outputs at FF, and repairs hold against that. Sign-off reads the
 constraints without it, and flat timing is the check of these paths. On the
 lanes' inputs the scalar constraints that ``write_timing_model`` gives were
 optimistic at SS by 24 to 98 ps, because the model leaves out the lane's
-derates and measures from a pin with no slew. From run r18 on,
-``flow/view_margins.tcl`` measures every input's setup constraint again in
-the session that wrote the model, with the constraints' derates and from an
-arrival at the clock port's ideal edge, at 10 ps of input slew and at the
-pins' slew limit, and writes each as a table over the pin's slew with these
-two points, never below the model's own value. On the routed lane of run r18
-this added 24.2 ps to the median setup constraint at SS and 10 ps of slew
-(84.7 ps at 320 ps). The hold constraints stay as the model gives them:
-measured the same way they came out 9.1 ps higher at the median at FF, where
-the lane's clock tree carries its late derate, and on a trial global route of
-the top the repair could not add the hold that they asked on ``join0_ready``
-into lane 0. The views are therefore optimistic on hold into the lanes by
-about that much, and flat
+derates and measures from a pin with no slew. Runs r18 to r20
+measured every input's setup constraint again in the session that wrote the
+model, with the constraints' derates and from an arrival at the clock port's
+ideal edge, at 10 ps of input slew and at the pins' slew limit, as a table
+over the pin's slew never below the model's own value. On the routed lane of
+run r18 this added 24.2 ps to the median setup constraint at SS and 10 ps of
+slew (84.7 ps at 320 ps). Measured the same way, the hold constraints came
+out 9.1 ps higher at the median at FF, and on a trial global route of the
+top the repair could not add the hold that they asked on ``join0_ready``
+into lane 0, so they stayed as the model gave them. With the derated setup
+constraints alone the top's flow still read ``join0_ready`` short of hold,
+and its ECO rounds did not converge (run r20, ``runs/r20_top_views.rst``).
+The derated constraints were therefore withdrawn for release 1.0: the views
+are those of run r17, as ``write_timing_model`` gives them, optimistic on the
+lanes' inputs at SS, and flat
 timing stays the check of every path into a lane.
 
 Flat timing takes each port's delays from the top sign-off's constraints of

@@ -83,16 +83,26 @@ if {[info exists ::env(SPEF_FILE)]} {
   close $handle
 }
 
-# The model's scalar setup and hold constraints leave out the derates and the input slew.
-# They are measured again with both, at 10 ps and at the pins' slew limit below.
-source $::env(FLOW_DIR)/view_margins.tcl
-set limit [default_slew_limit $corner]
-view_margins $output_dir/${block_name}_$corner.lib clk 10 $limit $output_dir/${block_name}_${corner}_margins.txt
-
 # The model gives its pins no slew limit, so the top's repair and checks passed 902 ps at
 # lane 0's mbist_en (run r11). Every pin takes the kit's default limit of the corner,
 # which every cell behind the pins has. The timer reads a macro's limits from its pins,
 # not from the library's default.
+set limit ""
+foreach lib $::env(LIB_FILES_$corner) {
+  set handle [open "|zcat -f $lib"]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> limit]} {
+      break
+    }
+  }
+  catch {close $handle}
+  if {$limit ne ""} {
+    break
+  }
+}
+if {$limit eq ""} {
+  error "no default_max_transition in the libraries of corner $corner"
+}
 set path $output_dir/${block_name}_$corner.lib
 set handle [open $path]
 set text [read $handle]

@@ -109,34 +109,3 @@ proc setup_routing {} {
     }
   }
 }
-
-# Hold repair with the kit's hold buffers. The flow's dont-use list keeps the fractional
-# drive cells out of every repair, and with them the kit's hold buffers HB1xp67 to HB4xp67,
-# so the hold repair of runs r12 to r17 delayed every path with BUFx2 cells: 4,952 of them
-# at the top in run r17, 12.06% of its cell area. At FF and 1.44 fF a BUFx2 gives 12.8 ps
-# on 0.0729 um2 and an HB4xp67 40.7 ps on 0.1021 um2, 2.3 times the delay for the area.
-# Run r19 set HOLD_CELLS at the top and lost 97 ps of setup on the AXI read data's input
-# registers by its second ECO round (runs/r19_hold_cells.rst), so no level sets it now.
-# Where HOLD_CELLS names them, each hold repair may use them, and nothing else may: they
-# are allowed for the repair's length only. The repair takes one cell, HB4xp67, whose
-# delay at SS is about 100 ps, more than some paths' setup slack, so the same repair runs
-# once more with BUFx2 for what is left.
-if {[info exists ::env(HOLD_CELLS)] && [info commands flow_hold_cells_repair_timing] eq ""} {
-  rename repair_timing flow_hold_cells_repair_timing
-  proc repair_timing {args} {
-    if {[lsearch -exact $args -hold] < 0} {
-      return [flow_hold_cells_repair_timing {*}$args]
-    }
-    set cells [get_lib_cells $::env(HOLD_CELLS)]
-    if {[llength $cells] == 0} {
-      error "HOLD_CELLS $::env(HOLD_CELLS) names no library cell"
-    }
-    unset_dont_use $cells
-    set failed [catch {flow_hold_cells_repair_timing {*}$args} message options]
-    set_dont_use $cells
-    if {$failed} {
-      return -options $options $message
-    }
-    return [flow_hold_cells_repair_timing {*}$args]
-  }
-}
