@@ -15,25 +15,14 @@ the return-buffer and descriptor memories (blue) in the central column, and
 the top's own cells (grey) around them and in the strips along the die's
 long edges.
 
-**Status: SIGNOFF PASS at sju_lane, sju_lane-shift, sju and sju-shift, and
-the release bars pass at all four** (run r17, one `make -j2 signoff` from an
-empty build folder at commit fd04656, `runs/r17_release_build.rst`). Top
-setup +3.7 ps at SS, hold +5.6 ps at FF, port skew 42.3 ps, clock slew 43.2
-ps at TT, no pin over a slew limit, DRC and LVS clean, IR drop 1.67% (union)
-and 0.67% (shift). Two of our own checks miss: flat timing (setup -0.3 ps at
-SS on `join2_ready` into lane 2) and the top's hold-buffer target (12.06%
-against under 8%). Release 1.0 waits on those two. Commit 3fdca59 puts
-derated setup constraints into the lane's views (against the flat-timing
-miss) and let the top's hold repair use the kit's hold buffers; run r19
-(`runs/r19_hold_cells.rst`) built that from an empty folder, reached 6.33%
-hold cells after routing but lost 97 ps of setup in the ECO, and was
-stopped, so the hold buffers are off again. Run r20 (`runs/r20_top_views.rst`)
-rebuilt the top on run r19's lane with the new views alone: the lane passes
-both sign-off runs with them, and the top's flow reads `join0_ready` short of
-hold into lane 0; its ECO had not finished at the record, so no sign-off or
-flat timing of the top exists after run r17. The signed-off state is run
-r17's, and the main branch now differs from fd04656 in the lane's views
-(`flow/view_margins.tcl`), which no top sign-off has judged. The targets table gives run r17's figures where it names r17.
+**Status: not yet released.** Run r17 (one `make -j2 signoff` from an empty
+build folder at fd04656, `runs/r17_release_build.rst`) gives SIGNOFF PASS at
+sju_lane, sju_lane-shift, sju and sju-shift, and the release bars pass at all
+four. Two of our own checks miss, so the block is not signed off as a whole:
+flat timing (setup -0.3 ps at SS on `join2_ready` into lane 2) and the top's
+hold buffers (12.06% of cell area against under 8%). The flow, constraints
+and RTL at 95f5c2f equal those of fd04656; the trials after run r17 (runs r18
+to r20) were withdrawn.
 
 ## Targets
 
@@ -67,38 +56,26 @@ r17's, and the main branch now differs from fd04656 in the lane's views
 | Coverage | 90% lines and branches | lane 99.3% and 98.8%; top 99.6% and 99.4% (runs r10 and r12; the RTL has not changed since); in CI | r10, r12 |
 
 The IR sums are those of the targets script, which reads each level's worst
-rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%. On
-run r17's final netlists, flat timing passes in shift at every corner and in
-func and bist at TT and FF, and misses setup at SS by 0.3 ps (TNS -0.3 ps)
-on `join2_ready` into a clock gate inside lane 2, a path whose lane view was
-optimistic at SS; sign-off at the top, on the views, reads that mode +3.7
-ps. The scan shift and capture through all 128 chains (237,720 captured bits
-in 8 patterns), the BIST of all 13 macros, the four-state reset simulation
-and the chain description pass (run r17).
+rail; the 0.4% and 2.0% budgets are the specification's split of 2.4%. Flat
+timing of both final netlists passes in shift at every corner and in func
+and bist at TT and FF. The scan shift and capture through all 128 chains
+(237,720 captured bits in 8 patterns), the BIST of all 13 macros, the
+four-state reset simulation and the chain description pass (run r17).
 
 ## Open items
 
-The full list, with the resolved ones, is in `runs/open_items.rst`.
+Each has its record; the full list is in `runs/open_items.rst`.
 
-- Flat timing: setup -0.3 ps at SS on `join2_ready` into a clock gate in
-  lane 2, where the lane's view was optimistic (`runs/r17_release_build.rst`).
-  The views now carry derated setup constraints over the input slew
-  (b69809c); no routed top has been judged with them (`runs/r20_top_views.rst`).
-- Top hold buffers at 12.06% of cell area against under 8%
-  (`runs/r17_release_build.rst`). The kit's hold buffers gave 6.33% after
-  routing but cost 97 ps of setup (`runs/r19_hold_cells.rst`); BUFx2 again
-  from 6401a12.
-- With the new views the top's flow reads `join0_ready` short of hold into
-  lane 0, which its hold repair barely reaches (`runs/r20_top_views.rst`).
-- The ECO's setup repair reads the AXI read clock gate `_14834_/ENA` about
-  95 ps worse than extracted timing without an edit (runs r19 and r20).
-- Release 1.0 has not been made: run r17 passes every sign-off run and the
-  release bars, and waits on the two misses above.
-- The lane is not always the same when built from an empty folder (run r18's
-  differed; runs r14, r17 and r19 equal run r10's).
-- Port registers behind clock gates cannot be lifted (`runs/open_items.rst`).
-- The register file's capture paths in test mode are timed in neither mode
-  (`doc/spec.rst`, Scan and capture).
+- Flat timing, setup -0.3 ps at SS into lane 2: the lane's view reads that
+  input optimistically (`runs/r17_release_build.rst`). Derated views were
+  tried and did not converge at the top (`runs/r20_top_views.rst`).
+- Top hold buffers, 12.06% against under 8% (`runs/r17_release_build.rst`).
+  The kit's HB4xp67 cells gave 6.33% but cost 97 ps of setup
+  (`runs/r19_hold_cells.rst`).
+- The ECO's setup repair reads the AXI read clock gate about 95 ps worse than
+  extraction (runs r19 and r20), and reroutes every net each round.
+- Port registers behind clock gates cannot be lifted; the register file's
+  capture paths in test mode are not timed (`doc/spec.rst`).
 - Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
 - Timing, power and IR drop rest on typical-only memory views and assumed
   memory power, so they are estimates (`doc/integration.rst`).
