@@ -300,3 +300,13 @@ record beside this file.
      - -
      - -
      - 2,837.7 (top, detailed route)
+   * - r22
+     - 95f5c2f with 6401a12's ``HOLD_CELLS`` wrapper and ``HB1xp67:HB2xp67`` at the top
+     - top, from its floorplan on run r19's lane
+     - trial of a finer hold-cell step (``runs/r22_trial_hb2_hold_cells.rst``); hold cells 7.93% by the trial's count; sign-off slack fails setup at SS
+     - -37.5 (top, sign-off, func and bist at SS)
+     - -960.3 (same)
+     - +6.0 (top, sign-off)
+     - -
+     - not run
+     - 2,879.1 (top)
