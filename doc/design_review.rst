@@ -13,8 +13,12 @@ run, and its ``gatesim`` check runs them again on the synthesized netlist
 from three random starts and from all ones. The netlist simulations
 (``make netsim-scan``, ``netsim-bist``, ``netsim-reset``) run on the final
 netlists of both levels, and each has a negative run that must fail. Run
-records are in ``runs/``, and the figures quoted are from runs r10 (lane) and
-r11 (top).
+records are in ``runs/``. Release 1.0 is run r21 (``runs/r21_release_1_0.rst``):
+its ``make signoff`` ran sign-off's bench, gatesim, coverage and mutants
+checks at both levels, the netlist simulations with their negative runs,
+flat timing and the targets, and CI ran ``make ci`` on its commit (11
+passed). A figure names its run; where an older run is named, the check
+was not run on the release's databases or the figure is kept as history.
 
 First review
 ------------
@@ -39,7 +43,7 @@ First review
      - ``edges``: every group of all 16 leaves is timed from its last R beat
        to the port against the interface's bound of 24 cycles, and the run
        fails if none is timed. ``make bench-probes`` (all twelve runs on the
-       RTL, and on run r10's lane and run r11's top netlists): every
+       RTL, and on run r21's lane and top netlists): every
        uncontended group is timed from its prefetch read against the bound
        of 11 cycles, and the fastest must take the pipeline's eight
        (``edges`` and ``intersect`` time 24 and 19 groups of all 16 leaves,
@@ -115,7 +119,7 @@ First review
        handshake output before the next edge. ``make netsim-reset`` checks
        them in every reset cycle on the final netlists and the RTL, and
        fails on ``make netsim-reset-bad``. Sign-off ``slack`` times the bound
-       (``rst_n`` to ``m_axi_arvalid``, +76.6 ps at SS in run r11).
+       (``rst_n`` to ``m_axi_arvalid``, +70.4 ps at SS in run r21).
    * - L5
      - A descriptor accepted during BIST wrote the memory under test.
      - minor
@@ -156,8 +160,8 @@ First review
        2.0% top and 0.4% lane; wide M8 and M9 straps.
      - ``flow/bumps.py`` writes the bump points into
        ``signoff/sju_bumps.toml``. Sign-off ``ir`` in both cases at both
-       levels (runs r10 and r11), and ``make targets`` adds the levels'
-       drops (``ir_drop_sum_union`` 1.768%, ``ir_drop_sum_shift`` 0.949%),
+       levels (run r21), and ``make targets`` adds the levels'
+       drops (``ir_drop_sum_union`` 2.082%, ``ir_drop_sum_shift`` 0.896%),
        which ``make targets-bad`` shows failing at 2.75%.
    * - B3
      - The locked cell ceiling is twice the planned sizes, so a lane of
@@ -257,8 +261,8 @@ Second review
      - ``scripts/check_floorplan.py`` (``macro_orientation``) on the placed
        lane in CI, which fails on an R90 memory in
        ``tests/cases/floorplan_bad_lane.def``. CI does not run it on the top.
-       Run by hand on the placed top of runs r10 and r11 it passes all 17 of
-       its checks, orientations included.
+       Run by hand on the placed top of run r21 it passes all 17 of its
+       checks, orientations included.
    * - S5
      - With ``LEAF_DEPTH`` 2, one leaf supplies a coordinate only every three
        cycles, so a lane whose leaves hold consecutive runs reaches 0.67

@@ -6,8 +6,9 @@ which holds the four hardened lanes (``sju_lane``) and the 13 memories. It
 sits beside the combine unit, with every wide interface on its south edge,
 and is fed by one core clock, one register clock and two resets. Ports and
 registers are specified in the Linden-SJU interface document, and the
-structure in the Linden-SJU specification. Figures are from run r11 (top) and
-run r10 (lane), the runs that the hand-off views were built from.
+structure in the Linden-SJU specification. Figures are from run r21, the
+build of release 1.0 at commit 95f5c2f, from whose databases the hand-off
+views were built.
 
 Pins
 ----
@@ -15,7 +16,7 @@ Pins
 Every signal pin is a 24 nm by 96 nm M5 shape on the die's south or north
 edge. The east and west edges carry none. There are 1,774 pins on the south
 edge and 267 on the north edge, 2,041 in all, as placed by
-``flow/floorplan_top.py`` and found in run r11's final DEF.
+``flow/floorplan_top.py`` and found in run r21's final DEF.
 
 .. list-table:: Port groups, west to east
    :header-rows: 1
@@ -163,9 +164,9 @@ register domain runs on ``shift_top`` through a clock multiplexer, and
 ``lite_clk`` is not needed.
 
 The block's clock trees are deep, because the four lanes sit behind their
-own trees and are balanced to the top's registers. At sign-off (run r11) the
-mean clock arrival at ``clk``'s port registers is 709.2 ps at SS, 509.9 ps at
-TT and 396.6 ps at FF, and at ``lite_clk``'s 714.8, 522.1 and 410.9 ps. Since
+own trees and are balanced to the top's registers. At sign-off (run r21) the
+mean clock arrival at ``clk``'s port registers is 723.5 ps at SS, 521.5 ps at
+TT and 406.8 ps at FF, and at ``lite_clk``'s 713.3, 521.7 and 411.0 ps. Since
 the budgets count from those registers, the chip's tree should deliver the
 block's clock pins that much ahead of the registers on the other side of each
 interface, or count the difference in its own budgets.
@@ -232,7 +233,7 @@ so the tester holds the block in and out of reset directly through them,
 and while ``rst_n`` is low all five group clocks pass ``clk`` so that the
 synchronous resets act.
 
-Scan is full scan in 128 chains of 232 or 233 flip-flops (run r11). Each
+Scan is full scan in 128 chains of 232 or 233 flip-flops (run r21). Each
 chain enters lane 3 at ``scan_in[i]``, passes lanes 3, 2, 1 and 0 and the
 top, and leaves at ``scan_out[i]``. A shift goes as follows, with ``clk``
 running at 1.0 GHz throughout:
@@ -268,7 +269,7 @@ For memory BIST, ``mbist_en`` is held high from before ``rst_n`` rises and
 ``test_mode`` stays low. March C- then runs on all 13 memories at once at the
 core clock. ``mbist_done`` rises when every engine has finished, and
 ``mbist_fail`` is high with it when any read mismatched. Both hold until the
-next core reset. In run r11's netlist simulation (``make netsim-bist``)
+next core reset. In run r21's netlist simulation (``make netsim-bist``)
 ``mbist_done`` rose 2,568 ``clk`` cycles after ``rst_n`` rose. While ``mbist_en``
 is high the functional handshakes (``desc_ready``, ``m_axi_arvalid``,
 ``m_axi_rready``, ``joinK_valid``) stay low. BIST is left only through a
@@ -304,20 +305,20 @@ of the lane's run.
    :header-rows: 1
 
    * - Case
-     - Lane (run r10), limit 0.4%
-     - Top (run r11), limit 2.0%
+     - Lane (run r21), limit 0.4%
+     - Top (run r21), limit 2.0%
      - Sum, limit 2.4%
    * - union at full rate on all lanes
      - 0.381% (VDD) at 22.56 mW a lane
-     - 1.388% (VSS) at 120.4 mW
-     - 1.768%
+     - 1.701% (VSS) at 120.5 mW
+     - 2.082%
    * - shift, alternating data, gates open
      - 0.226% (VSS) at 12.41 mW a lane
-     - 0.724% (VDD) at 55.4 mW
-     - 0.949%
+     - 0.671% (VDD) at 55.4 mW
+     - 0.896%
 
 Since static drop scales with current, the union case at 1.25 times its
-power would drop about 1.25 x 1.768% = 2.21% of the 3% limit. The sums are
+power would drop about 1.25 x 2.082% = 2.60% of the 3% limit. The sums are
 those of ``make targets``, which adds each level's worst rail. The IR maps of
 both cases at both levels are in ``runs/img`` (``make ir-maps``).
 
@@ -361,7 +362,7 @@ handoff-check`` holds each view to its source.
        lane's models (``flow/abstract.tcl``) leave the scan enable free, so
        they hold the shift arcs that the top times in shift, and come with
        the lane's mean register latency (312.4, 236.0 and 191.6 ps at SS, TT
-       and FF in run r10), which the top's tree uses to balance the lanes.
+       and FF in run r21), which the top's tree uses to balance the lanes.
        The top's models read the lane's model and the hand-off functional
        constraints of the same corner.
    * - Layout (GDS)
@@ -401,11 +402,9 @@ handoff-check`` holds each view to its source.
        sign-off runs' pin voltages (``make ir-maps``) and committed under
        ``runs/img``.
 
-The hand-off that was built from runs r10 and r11 holds the lane's abstract
-and timing models, both levels' GDS, netlists and SPEF, and the committed
-constraints. The top's abstract and timing models, the resolved constraints
-and the chain file come with the extended target and were not built from
-those runs.
+Release 1.0's hand-off was built by ``make handoff`` from run r21's final
+databases: all the views above at both levels, 41 files in its MANIFEST,
+with 27 of 27 view checks passing (``runs/r21_release_1_0.rst``).
 
 Estimates
 ---------
@@ -415,7 +414,7 @@ power. Every figure that rests on them is an estimate:
 
 * setup and hold on every path into or out of a memory, at every corner,
   which the constraints derate by 10%, and the memories' minimum-period
-  check (0.843 ns of slack at SS in both runs);
+  check (0.843 ns of slack at SS at both levels);
 * the clock leads of the memories over their registers, which stand in for
   hold buffers on their inputs;
 * the lane's timing models, and with them the top's timing across the lanes

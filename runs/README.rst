@@ -300,6 +300,16 @@ record beside this file.
      - -
      - -
      - 2,837.7 (top, detailed route)
+   * - r21
+     - 95f5c2f
+     - both
+     - release 1.0 from an empty build folder, one ``make -j2 signoff`` (``runs/r21_release_1_0.rst``): SIGNOFF PASS at both levels in both IR cases, and with ``--release``; flat timing misses by 2.1 ps, the top's hold buffers 12.04%
+     - +1.2 func, +38.3 shift (top); +14.8 (lane)
+     - 0
+     - +5.6 (top, FF); +4.8 (lane, FF)
+     - 0
+     - 0
+     - 2,990.4 (top)
    * - r22
      - 95f5c2f with 6401a12's ``HOLD_CELLS`` wrapper and ``HB1xp67:HB2xp67`` at the top
      - top, from its floorplan on run r19's lane

@@ -1,5 +1,5 @@
 r22: trial of a finer hold-cell step at the top (HB1xp67 and HB2xp67)
-====================================================================
+=====================================================================
 
 A trial of the second attempt at the hold-buffer target, run beside the
 release build r21 on 2026-12-23 from 00:50 to 02:48 UTC (the top's stages
@@ -9,7 +9,7 @@ run r17's, netlist for netlist), its views were written again with run r17's
 ``flow/abstract.tcl``, and the top was built from its floorplan.
 
 What the trial changed against 95f5c2f
--------------------------------------
+--------------------------------------
 
 - ``flow/load_corners.tcl`` as at 6401a12 (the ``HOLD_CELLS`` wrapper: each
   hold repair may use the named cells, then runs again with BUFx2), with the
