@@ -16,6 +16,9 @@ top beside it.
 
 Closed:
 
+- Release 1.0 and one clean ``make -j2 signoff`` at one commit: run r21,
+  SIGNOFF PASS at all four configurations with and without ``--release``,
+  and the hand-off from its databases.
 - The ECO's setup repair does not misread ``_14834_/ENA``. On run r20's
   database before its fourth round, a session that reads the extracted
   parasitics reads that clock gate's enable at -8.9 ps before and after the
@@ -23,15 +26,16 @@ Closed:
   repair itself makes it worse: while it mends the AXI read data registers
   it upsizes a load on ``m_axi_arready``'s input net (12.7 to 19.2 fF at the
   port buffer's output), which takes the enable from -8.9 to -51.8 ps, and
-  it never wins that back. In run r20's first round the slew repair's
-  buffers, judged on 1.5 times the platform's wire RC, added the rest. The
-  path (550 ps input budget into a clock gate that sits about 200 ps early
-  on the tree) is the top's tightest by construction.
+  it never wins that back. In run r20's first round the rest of the 95 ps
+  came after the slew repair's buffers, which are judged on 1.5 times the
+  platform's wire RC; that step was not measured apart. The path (550 ps
+  input budget into a clock gate that sits about 200 ps early on the tree)
+  is tight by construction.
 
 Open:
 
 - The top's hold buffers: three attempts have not closed the target. BUFx2
-  alone gives 12.06% (run r17); HB4xp67 gave 6.33% after routing and lost 97
+  alone gives 12.06% (run r17) and 12.04% (run r21); HB4xp67 gave 6.33% after routing and lost 97
   ps of setup in the ECO (run r19); HB2xp67 gave 7.93% by the trial's count
   and missed sign-off setup by 37.5 ps on the AXI read data inputs (run
   r22). What limits them is hold repair stacking up on those inputs and the
@@ -39,7 +43,8 @@ Open:
 - Flat timing into the lanes: two attempts so far. The view fixes of
   19cbc1b and 211b663 (``mbist_en`` arcs, pin slew limits, the model written
   before anything times the lane) came with flat timing passing in run r12;
-  with those views it read -8.9 ps in run r14 and -0.3 ps in run r17 on ``join2_ready`` into lane 2, as the
+  with those views it read -8.9 ps in run r14, -0.3 ps in run r17 and -2.1
+  ps in run r21 on ``join2_ready`` into lane 2, as the
   top around that path changed. Derated setup constraints over the input
   slew (runs r18 to r20) were the second attempt; the top did not converge
   with them. The views' scalar setup constraints leave out the lane's
