@@ -320,3 +320,23 @@ record beside this file.
      - -
      - not run
      - 2,879.1 (top)
+   * - r23
+     - 999e899
+     - both
+     - clean ``make -j2 signoff``, stopped in the lane's route stage for run r24's finding (``runs/r23_r24_reference_register.rst``); the lane's tree database and global-route hold paths differ from run r21's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r24
+     - 999e899
+     - top, from placement on run r21's lane
+     - trial of ``joinK_ready`` counted 45 ps later in the flow, stopped in the first ECO round (``runs/r23_r24_reference_register.rst``); the flow picked its ports' reference register before any parasitics and counted every input 64 ps late at SS and 42 ps late at FF
+     - -33.3 (top, ECO round 1 start, flow)
+     - -33.3
+     - -10.1 (same)
+     - -
+     - -
+     - -
