@@ -340,3 +340,13 @@ record beside this file.
      - -
      - -
      - -
+   * - r26
+     - 89465fd
+     - both, from the lane's tree stage on run r24's folder
+     - trial stopped in the lane's ECO stage, to leave the cores to run r25 (``runs/r23_r24_reference_register.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,5 +1,5 @@
-r23 and r24: stopped runs at 999e899, and the flow's reference register
-========================================================================
+r23, r24 and r26: stopped runs, and the flow's reference register
+=================================================================
 
 Two runs of 2026-12-23 at commit 999e899, the third attempt at flat timing
 (``joinK_ready`` counted 45 ps later in the flow, ``constraints/sju_common.sdc``).
@@ -118,3 +118,13 @@ ECO reads them after the extracted parasitics, so that the flow counts the
 ports from the register that sign-off counts them from. The lane's stages read
 as before, and its sign-off passes with them; that it picks its register the
 same way is listed in ``runs/open_items.rst``.
+
+Run r26: a trial at 89465fd, stopped
+------------------------------------
+
+Run r26 was to rebuild run r24's top from its tree stage at 89465fd, beside
+the clean build r25 at the same commit. ``flow/load_corners.tcl`` and
+``flow/eco.tcl`` are scripts of the lane's stages too, so make rebuilt the
+lane from its tree stage first, as run r25 does. It was stopped at 07:09 UTC
+in the lane's ECO stage, to leave the cores to run r25, and its top was not
+rebuilt.
