@@ -148,23 +148,6 @@ set_input_delay {*}$input_clock -min 0 $join_inputs
 set_output_delay {*}$core_clock -max 400 $join_outputs
 set_output_delay {*}$core_clock -min 0 $join_outputs
 
-# Each joinK_ready runs from its port through the top's port buffer into lane K and on
-# to the lane's output clock gate, which sits early on the lane's tree. The lanes'
-# timing views read that path 35.8 to 44.8 ps more optimistically at SS than flat timing
-# of both netlists (run r21: sign-off at the top +36.7, +42.3 and +60.5 ps at the pins of
-# lanes 0, 2 and 3, flat timing +0.9, -2.1 and +15.7 ps). The view's setup constraint is
-# one number, written at an ideal input slew and without the lane's derates, while the
-# top's port buffer drives the lane pin at about 65 ps of slew through a long wire, and
-# the lane's two hold buffers behind the pin are slower at that slew. So the flow counts
-# these inputs 45 ps later, the largest gap rounded up; its setup repair then makes that
-# margin, and its hold repair adds no buffer on them that would take it (hold repair
-# leaves setup alone). The window is real: at FF the same paths had +6.1 to +26.0 ps of
-# hold in run r21, and one BUFx2 on them costs about 25 ps at SS and 11 ps at FF.
-# Sign-off reads the constraints without it.
-if {[info exists flow_scan_free]} {
-  set_input_delay {*}$input_clock -max [expr {400 + 45}] $join_inputs
-}
-
 # AXI4-Lite slave and interrupt
 # In test mode the lite clock multiplexer carries shift_top, so the register port counts
 # from that clock in shift. irq comes from a register of the same domain and gets the

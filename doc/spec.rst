@@ -938,18 +938,13 @@ are those of run r17, as ``write_timing_model`` gives them, optimistic on the
 lanes' inputs at SS, and flat
 timing stays the check of every path into a lane.
 
-The paths from ``joinK_ready`` are where that optimism binds. Each runs from
-its port through the top's port buffer into lane K and on to the lane's
-output clock gate, which sits early on the lane's tree, through the lane's two
-hold buffers behind the pin; at the top nothing but the port buffer and the
-top's own hold buffers lies on it. In run r21 the views read these paths
-35.8 to 44.8 ps better at SS than flat timing did (+36.7, +42.3 and +60.5 ps
-at the pins of lanes 0, 2 and 3 against +0.9, -2.1 and +15.7 ps flat), and
-their hold at FF was +6.1 to +26.0 ps, which a BUFx2 on them costs about
-11 ps of at FF and 25 ps at SS. From 999e899 the top's flow counts these inputs
-45 ps later than sign-off does, the largest gap rounded up: its setup repair
-then keeps that margin, and its hold repair adds no buffer on them that would
-take it. Sign-off and flat timing read the constraints without it.
+The paths from ``joinK_ready`` are where that optimism binds: the views read
+them 35.8 to 44.8 ps better at SS than flat timing in run r21. Run r25
+(89465fd) counted these inputs 45 ps later in the top's flow; flat setup into
+the lanes then passed (+25.9 ps at SS), but flat hold at FF missed by 6.1 ps on
+``join0_ready``, and the top, built together with the reference-register
+change below, failed sign-off. Both changes were withdrawn after run r25
+(``runs/r25_clean_build.rst``), and the flow is release 1.0's again.
 
 Flat timing takes each port's delays from the top sign-off's constraints of
 the same mode and corner, with their reference pins. The SDC counts port budgets from the mean clock
@@ -977,15 +972,15 @@ paths 9 to 12 ps better than sign-off (run r12).
 
 That reference register is the one nearest the clock's mean arrival, picked
 by the constraints while they are read. Sign-off reads its parasitics first;
-the flow's stages read the constraints first, so up to 89465fd the top picked
-its register on the tree's cells without wires. On run r24's routed top that
-register lay so far from the mean once its wires counted that the ECO read
+the flow's stages read the constraints first, so the top picks its register on
+the tree's cells without wires. On run r24's routed top that register counted
 every input 64 ps late at SS and 42 ps late at FF against the register picked
 with parasitics (``runs/r23_r24_reference_register.rst``); on run r21's the
-two picks read within 2.1 ps. From 89465fd the top estimates its wires before
-it reads the constraints, and its ECO reads them after the extracted
-parasitics. The lane's stages still pick before any parasitics; their picks
-repeat from run to run, and the lane's sign-off passes with them.
+two picks read within 2.1 ps. Picking on parasitics (89465fd) was built in run
+r25 together with the ECO's existing input-register hold margins, which were
+set against the flow's old picks, and hold repair then stacked up to eight
+BUFx2 on AXI read data inputs (sign-off setup -65.5 ps at SS); it was withdrawn
+with them and is open.
 
 Three causes of run r12's last misses are handled from run r13 on. In the
 func and bist modes ``scan_out`` counts from ``clk``, so each chain's last

@@ -12,9 +12,8 @@
 # uncertainty: flow/eco.tcl then repairs every hold path within 6 ps (its own margin of
 # 3 ps on top), at most 1% of the cells in buffers.
 
-# flow/eco.tcl sets the cells it may not use right after reading the constraints, which
-# the top reads on its extracted parasitics; the hold uncertainty grows there, ahead of
-# every check.
+# flow/eco.tcl sets the cells it may not use right after reading the constraints; the
+# hold uncertainty grows there, ahead of extraction and every check.
 set eco_extra_hold_ps 3
 set handle [open $::env(FLOW_DIR)/../constraints/sju_common.sdc]
 set sdc_text [read $handle]

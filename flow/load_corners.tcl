@@ -20,26 +20,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # hold repair, and after the tree the budgets count from the built tree. The lane's BIST
 # mode pin, which sign-off holds constant in each mode, is timed here like the other
 # inputs, so that its wide net is buffered for the path from the top's mode register.
-#
-# The port budgets count from the register nearest the clock's mean arrival, which the
-# constraints pick while they are read (at_mean_arrival), and sign-off reads its
-# parasitics first. Read before any parasitics, the top picked its register on the
-# tree's cells alone, and that register's wires then took it far from the mean: on run
-# r24's routed top, side_rf_data[256] was picked and every input counted from 64 ps
-# later at SS and 42 ps later at FF than from the register picked on the same database
-# with its parasitics (u_counters.elements_in[16]), so the ECO read setup misses on the
-# inputs that were not there and hold on them 42 ps better than it was. So the top
-# estimates its wires before it reads the constraints, unless the stage has read its
-# extracted parasitics already (extracted). The lane's stages pick as they did, and its
-# sign-off passes with them.
-proc read_flow_sdc {{parasitics estimate}} {
+proc read_flow_sdc {} {
   set ::flow_scan_free 1
   set ::clock_tree_built 1
-  if {$::env(LEVEL) eq "sju" && $parasitics eq "estimate"} {
-    estimate_parasitics -placement
-  } elseif {$parasitics ni {estimate extracted}} {
-    error "read_flow_sdc: parasitics are estimate or extracted, not $parasitics"
-  }
   read_sdc $::env(SDC_FILE)
   if {$::env(LEVEL) eq "sju_lane"} {
     unset_case_analysis [get_ports mbist_en]

@@ -350,3 +350,13 @@ record beside this file.
      - -
      - -
      - -
+   * - r25
+     - 89465fd
+     - both
+     - clean ``make -j2 signoff`` with the ``joinK_ready`` flow margin and the reference register picked on parasitics (``runs/r25_clean_build.rst``): lane SIGNOFF PASS both cases, top SIGNOFF FAIL (slack, clocks); flat setup into the lanes met, flat hold at FF -6.1 ps; both changes withdrawn
+     - -65.5 (top, SS); +7.5 (lane)
+     - -175.5 (top)
+     - -3.0 (top, FF); +3.7 (lane, FF)
+     - 0
+     - 0
+     - 2,980.6 (top)

@@ -6,6 +6,46 @@ commit e801f20) on the lane of run r10 (commit 7065128). The first gives what
 run r12 changed. Each sign-off miss stands in ``signoff/pending`` with its
 figure.
 
+After runs r23 to r26
+---------------------
+
+Run r25 (``runs/r25_clean_build.rst``) built 89465fd from an empty folder:
+the third attempt at flat timing (``joinK_ready`` counted 45 ps later in the
+top's flow) and the reference register picked on parasitics. Runs r23, r24
+and r26 were stopped (``runs/r23_r24_reference_register.rst``). Both changes
+were withdrawn; flow, constraints and RTL equal release 1.0's (95f5c2f), whose
+clean run r21 is the sign-off of record.
+
+Closed:
+
+- Flat timing has had its third attempt. Three attempts have not closed it:
+  view fixes (run r12), derated views (runs r18 to r20), and the flow margin
+  (run r25: flat setup into the lanes +25.9 ps, but flat hold at FF -6.1 ps on
+  ``join0_ready``, and the top failed sign-off). It stays in
+  ``signoff/pending`` with run r21's figure, -2.1 ps.
+- The gap between the flow's and sign-off's input budgets is explained: the
+  flow picks its reference register before any parasitics (run r24: every
+  input 64 ps late at SS and 42 ps late at FF on the routed top).
+
+Open:
+
+- The flow's reference register. Picking it on parasitics needs the ECO's
+  extra hold uncertainty at the input registers (28 ps in rounds 3 and 4,
+  set against the old picks) set again; built together (run r25), hold repair
+  stacked eight BUFx2 on ``m_axi_rdata[167]`` and sign-off setup failed by
+  65.5 ps. The lane picks the same way; its picks repeat and it passes.
+- ``m_axi_arready`` into the clock gate ``_14834_``, which gates 45 AXI
+  address port registers: its clock comes through three delay buffers that
+  put those registers at the mean, so the gate itself sits early. Run r25
+  read -23.2 ps at the ECO's start, run r21 +11.9 ps at sign-off. Moving the
+  delay ahead of the gate and driving its registers with one buffer level
+  would give the enable about 30 ps.
+- The lane did not repeat exactly in runs r23 and r25 (tree database, hold
+  repair at global route, ECO start -23.7 against -20.3 ps), though it
+  passed sign-off both times in run r25.
+- The top's hold buffers, 12.04% in run r21 (11.53% in run r25 by its own
+  count), after three attempts.
+
 After runs r21 and r22
 ----------------------
 

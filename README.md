@@ -22,8 +22,11 @@ miss. Flat timing misses setup by 2.1 ps at SS on `join2_ready` into a clock
 gate in lane 2, where the lane's timing view is optimistic (sign-off at the
 top reads +1.2 ps there). The top's hold buffers are 12.04% of its cell area
 against under 8%, because the input hold needs of the AXI read data ports are
-padded with BUFx2 cells. Commits after 95f5c2f change documents, run
-records and the pending list only.
+padded with BUFx2 cells. Later commits tried a
+third attempt at flat timing and a flow fix for the ports' reference register
+(run r25 at 89465fd, `runs/r25_clean_build.rst`): the top then failed
+sign-off, so both were withdrawn, and the flow, constraints and RTL equal
+95f5c2f's again. Release 1.0's figures below stay those of the current flow.
 
 ## Targets
 
@@ -69,8 +72,14 @@ four-state reset simulation and the chain description pass (run r21).
 Each has its record; the full list is in `runs/open_items.rst`.
 
 - Flat timing, setup -2.1 ps at SS into lane 2 (`runs/r21_release_1_0.rst`):
-  the lane's view reads that input optimistically. Derated views were tried
-  and the top did not converge with them (`runs/r20_top_views.rst`).
+  the lane's view reads that input 44 ps optimistically. Three attempts have
+  not closed it: view fixes, derated views (`runs/r20_top_views.rst`) and a
+  45 ps flow margin, which met flat setup but missed flat hold at FF by
+  6.1 ps (`runs/r25_clean_build.rst`).
+- The top's flow picks its ports' reference register before any parasitics,
+  which can count every input tens of ps off sign-off's budgets
+  (`runs/r23_r24_reference_register.rst`); the fix needs the ECO's input
+  hold margins set again.
 - Top hold buffers, 12.04% against under 8% (`runs/r21_release_1_0.rst`).
   The kit's hold buffers gave 6.33% (HB4xp67, `runs/r19_hold_cells.rst`) and
   7.93% (HB2xp67, `runs/r22_trial_hb2_hold_cells.rst`) but cost setup on the
