@@ -203,8 +203,9 @@ The clock of a domain must therefore run while its reset is held.
      - third edge
 
 The lanes lag the top by one edge because their reset is a top register
-beside their north edge. The bench holds a reset for eight cycles, which
-covers both.
+beside their north edge. Each reset must hold its pin low for at least four
+rising edges of ``clk`` (``rst_n``) or three rising edges of ``lite_clk``
+(``lite_rst_n``).
 
 A core reset alone loses every queued and running job, clears the counters
 and leaves the registers as they are, so error bits and ``irq`` keep their
@@ -220,9 +221,9 @@ that reset are lost. The interface document gives the full effect on every
 port and register.
 
 While a domain is in reset its ports accept nothing, and a transfer offered
-then simply waits. The first transfer can be accepted in the first cycle
-after the domain leaves reset. The bench checks both, for each reset alone
-in mid-traffic (``reset_core``, ``reset_lite``).
+then waits. Each ready rises at the third edge of its domain's clock after the
+pin rises, so the transfer is taken at the fourth. The bench checks both, for
+each reset alone in mid-traffic (``reset_core``, ``reset_lite``).
 
 Tester protocol
 ---------------

@@ -14,9 +14,11 @@ rising edge of ``clk`` at the ports. The two are timed as synchronous clocks.
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the register domain. Both
 are active low and may be asserted and released at any time, independently.
-Each passes a two-stage synchronizer in its own domain, so the top's logic
-leaves reset on the third rising edge of its clock after the pin rises and the
-lanes, whose resets come from a top register, on the fourth.
+Each reset must hold its pin low for at least four rising edges of ``clk``
+(``rst_n``) or three rising edges of ``lite_clk`` (``lite_rst_n``). Each
+passes a two-stage synchronizer in its own domain, so the top's logic leaves
+reset on the third rising edge of its clock after the pin rises and the lanes,
+whose resets come from a top register, on the fourth.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -42,12 +44,12 @@ no clock edge needed:
 * register: ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
   ``s_axil_arready``, ``s_axil_rvalid``.
 
-They stay low until the domain's logic has left reset. The first transfer is
-accepted in the first cycle in which the corresponding ready is high, which
-can be the first cycle after the synchronizer releases the domain. The AXI4
-read port shares ``rst_n`` with the fabric, so no R beat from before a core
-reset arrives after it. A transfer that is offered while its domain is in
-reset is neither accepted nor lost by the unit: it simply waits.
+They stay low until the domain's logic has left reset. Each ready rises at the
+third edge of its domain's clock after the pin rises, so a transfer that
+waited through the reset is taken at the fourth. The AXI4 read port shares
+``rst_n`` with the fabric, so no R beat from before a core reset arrives after
+it. A transfer that is offered while its domain is in reset is neither
+accepted nor lost by the unit: it simply waits.
 
 Top-level ports
 ---------------
@@ -245,7 +247,9 @@ of the same fiber are discarded, and no further block of that fiber is
 requested. Blocks already requested are still accepted and discarded. The
 lane's read-error flag and the sticky ``ERROR.READ`` bit of the lane are set.
 A beat that is discarded because its fiber has already ended sets nothing,
-whatever its RRESP.
+whatever its RRESP. An error beat of a block after an order error sets the
+read-error flag and ``ERROR.READ`` if it arrives before the lane has found
+the order error, so the flag then depends on timing.
 
 Coordinates within a fiber must increase strictly. A coordinate that is not
 greater than the previous one of its fiber ends that fiber before it, and sets
@@ -333,12 +337,13 @@ a group of all 16 leaves.
 Registers
 ---------
 
-The AXI4-Lite slave decodes ``s_axil_awaddr[11:2]`` and ``s_axil_araddr[11:2]``.
-Addresses that no register uses read as zero and ignore writes. Write strobes
-are honoured per byte. Every response is OKAY. The slave accepts one write and
-one read at a time. A write and a read that reach one register in the same
-cycle are both carried out, and the read returns the value before the write.
-A write's address and data may come in either order or together.
+The AXI4-Lite slave decodes ``s_axil_awaddr[11:2]`` and
+``s_axil_araddr[11:2]``. Addresses that no register uses, and bits outside the
+fields of the map, read as zero and ignore writes. Write strobes are honoured
+per byte. Every response is OKAY. The slave accepts one write and one read at
+a time. A write and a read that reach one register in the same cycle are both
+carried out, and the read returns the value before the write. A write's
+address and data may come in either order or together.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -395,11 +400,12 @@ A write's address and data may come in either order or together.
      - core
      - Core cycles in which at least one lane held a job
 
-``irq`` is ``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])``,
-registered. An error event and a write of 1 to the same ``ERROR`` bit in the
-same cycle leave the bit set. Core-domain fields are read as they stand at
-the ``lite_clk`` edge that samples them. A core reset clears the core-domain
-registers, and a register reset leaves them.
+``irq`` is ``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] &
+IRQ_ENABLE[1])``, registered. An error event and a write of 1 to the same
+``ERROR`` bit in the same cycle leave the bit set, and so do a job's
+retirement and a write of 1 to ``IRQ_STATUS[1]``. Core-domain fields are read
+as they stand at the ``lite_clk`` edge that samples them. A core reset clears
+the core-domain registers, and a register reset leaves them.
 
 Shared resources
 ----------------
@@ -477,10 +483,13 @@ test mode all five group clocks pass ``clk``, so synchronous resets act.
    * - capture pulse to all five groups
      - L + 9
 
-A change of ``scan_en`` close to e1 may be seen one edge later, and every
-edge in the table then moves by one. A fall of the enable during the eight settling cycles still shifts one whole
-frame. A rise before the capture pulse does not cancel it, and a new shift
-follows the capture at once.
+A change of ``scan_en`` close to e1 may be seen one edge later, and every edge
+in the table then moves by one. A fall of the enable during the eight settling
+cycles still shifts one whole frame. A rise before the capture pulse does not
+cancel it. If the synchronized ``scan_en`` is still high in the cycle after
+the capture pulse (C), the internal enable rises at C + 2 and the first
+``shift_top`` pulse comes at C + 10. Otherwise no shift follows until
+``scan_en`` rises again.
 
 With ``mbist_en`` high while ``rst_n`` rises, the unit runs March C- on all 13
 macros at the core clock, the lanes' pairs of 128x64 memories and the top's
@@ -553,7 +562,10 @@ enables of the lane's two-entry output buffer directly.
    * - ``st_busy``
      - out
      - 1
-     - The lane holds a job
+     - A lane holds a job, and ``st_busy`` is high, from the cycle after its
+       first setup beat until ``job_done`` rises.
+       ``STATUS[7:4]`` shows it a cycle later, and ``BUSY_CYCLES`` counts it
+       three cycles after that.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 128, 128
@@ -590,9 +602,9 @@ enables of the lane's two-entry output buffer directly.
      - ``leaf``
 
 A lane is idle after reset. It takes the 16 setup beats of a job, sends the
-header, requests and merges its fibers, sends the terminator, and pulses
-``job_done`` once the terminator has been taken and every block it requested
-has returned, so no beat of an old job can reach the next one. The top sends
+header, requests and merges its fibers, sends the terminator once every block
+it requested has returned, and pulses ``job_done`` once the terminator has
+been taken, so no beat of an old job can reach the next one. The top sends
 the next setup only after ``job_done``. Setup beats may have gaps, because
 the descriptor memory's port is shared with the fetch engine. The top keeps
 ``blocks`` equal to ``ceil((offset + length) / 8)`` for a fiber it reads, and

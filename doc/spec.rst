@@ -184,9 +184,11 @@ Rates and latency
 
 Each lane consumes one coordinate a cycle unless a leaf runs dry or its stream
 is held, so the unit consumes four a cycle and reads one block every two
-cycles. The fetch engine issues up to six reads in seven cycles. With uniformly interleaved
-fibers a leaf uses a block every 128 cycles, so four blocks per leaf cover
-about 380 cycles of memory latency after the request for the next block.
+cycles. The fetch engine issues up to six reads in seven cycles into the AXI
+read master's six-entry AR queue. After ``m_axi_arready`` has been low, the
+queue sends one read a cycle. With uniformly interleaved fibers a leaf uses a
+block every 128 cycles, so four blocks per leaf cover about 380 cycles of
+memory latency after the request for the next block.
 
 .. list-table:: Lane pipeline, from a prefetch read to the lane output
    :header-rows: 1
@@ -868,7 +870,9 @@ top floorplan.
    * - Static IR drop
      - 3% per rail at 1.25 times peak, 2.0% top and 0.4% lane at peak
    * - Throughput
-     - at least 3,960 coordinates per 1,000 cycles for the unit
+     - at least 3,960 coordinates per 1,000 cycles for the unit, in the steady
+       state of union jobs of uniformly interleaved fibers with every stream
+       ready, leaving out each lane's change from one job to the next
 
 The macros' typical-only views ask 50 ps of hold at every corner on some
 1,200 top and 290 lane macro inputs. Rather than buffer each one, the macros'
@@ -889,8 +893,8 @@ first ECO round started at -20.5 ps of setup on the AXI read data's input
 registers and its second at -97.0 ps (181 endpoints): an HB4xp67 gives about
 40 ps at FF, so a path that needs a little hold gets much more, and at SS
 each cell costs well over twice its FF delay. The mechanism was withdrawn
-after run r19 (``runs/r19_hold_cells.rst``), every hold repair uses BUFx2
-again as in run r17, and the hold-buffer target stays open.
+after run r19 (``runs/r19_hold_cells.rst``), and every hold repair uses BUFx2
+again as in run r17.
 
 Lane views and the top's margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
