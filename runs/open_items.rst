@@ -384,7 +384,13 @@ Lane routing time (runs r7 and r10)
 Throughput margin
    Throughput has 0.4% of margin. Each job starts with a 40 to 53 cycle
    stall while two refill credits let the return buffer drain at one beat
-   in five cycles. Record: ``runs/b1_bench_mutants.rst``.
+   in five cycles. Record: ``runs/b1_bench_mutants.rst``. The target's
+   workload leaves each lane's change of job out (specification, Targets).
+   Counted in, over back-to-back union jobs of 8,192 coordinates per lane at
+   a memory latency of 100 cycles with every stream ready, a directed
+   simulation of the RTL gave about 3,890 coordinates per 1,000 cycles, below
+   3,960: each job cost about 226 cycles beyond its coordinates. That
+   simulation is not part of the bench.
 
 Clock gating of reset-priority registers
    Registers whose synchronous reset overrides their enable are not gated

@@ -97,7 +97,10 @@ Each has its record; the full list is in `runs/open_items.rst`.
   early derate rather than per-pin corrections.
 - Port registers behind clock gates cannot be lifted; the register file's
   capture paths in test mode are not timed (`doc/spec.rst`).
-- Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`).
+- Throughput has 0.4% of margin (`runs/b1_bench_mutants.rst`). Counting each
+  lane's change of job, which the target's workload leaves out, back-to-back
+  jobs of 8,192 coordinates per lane gave about 3,890 per 1,000 cycles in a
+  directed RTL simulation outside the bench (`runs/open_items.rst`).
 - Timing, power and IR drop rest on typical-only memory views and assumed
   memory power, so they are estimates (`doc/integration.rst`).
 
