@@ -85,7 +85,13 @@ proc lift_late_routed_port_registers {} {
   }
   sta::worst_slack_cmd max
   foreach {clock tolerance_ps ports} [port_groups] {
-    set pins [lsort -unique [group_register_pins $ports]]
+    # By name: the timer's pin handles sort by their address, which changes from run to
+    # run, and the lifts' order and names followed it (runs r31 and r32).
+    set by_name {}
+    foreach pin [group_register_pins $ports] {
+      dict set by_name [get_full_name $pin] $pin
+    }
+    set pins [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     set mean [mean_arrival $pins]
     set leaves {}
     foreach pin $pins {
