@@ -400,3 +400,43 @@ record beside this file.
      - 0
      - 0
      - 2,862.0 (top)
+   * - r31
+     - cf3af6c
+     - both
+     - one ``make signoff`` from an empty build folder (``runs/r31_r34_repeat.rst``); SIGNOFF PASS at both levels in both IR cases, every target passes (the top's hold buffers 7.56%); flat timing fails at SS, -2.4 ps on ``join0_ready`` into lane 0's clock gate
+     - +8.2 func, +32.7 shift (top); +14.8 (lane)
+     - 0
+     - +3.6 (top, FF); +4.8 (lane, FF)
+     - 0
+     - 0
+     - 2,860.5 (top)
+   * - r32
+     - cf3af6c
+     - both, to the top's ECO
+     - second build beside run r31: every database equal to run r31's up to the top's ``8_route.odb``; the top's ECO split in its first round (port registers lifted in address order), stopped
+     - -21.9 (top, second ECO round's start; r31: -27.5)
+     - -
+     - -8.2 (same; r31: -7.8)
+     - -
+     - -
+     - -
+   * - r33
+     - 7e27b27 from run r32's routed top
+     - top, ECO and final
+     - the top's ECO with the port registers lifted in name order (``runs/r31_r34_repeat.rst``); equal to run r34's ECO and final databases
+     - -25.2 (top, second ECO round's start)
+     - -
+     - -9.0 (same)
+     - -
+     - -
+     - -
+   * - r34
+     - 7e27b27 from a copy of run r32's routed top
+     - both
+     - the top's ECO as in run r33 (equal databases), then ``make signoff``; SIGNOFF PASS at both levels in both IR cases, every target passes (the top's hold buffers 7.64%); flat timing fails at SS, -1.7 ps on ``join0_ready`` into lane 0's clock gate
+     - +5.3 func, +33.5 shift (top); +14.8 (lane)
+     - 0
+     - +3.1 (top, FF); +4.8 (lane, FF)
+     - 0
+     - 0
+     - 2,862.9 (top)

@@ -6,6 +6,32 @@ commit e801f20) on the lane of run r10 (commit 7065128). The first gives what
 run r12 changed. Each sign-off miss stands in ``signoff/pending`` with its
 figure.
 
+After runs r31 to r34
+---------------------
+
+Run r31 (``runs/r31_r34_repeat.rst``) is one ``make signoff`` from an empty
+folder at cf3af6c. Run r32 built the same commit again, and runs r33 and r34
+built the top's ECO twice at 7e27b27.
+
+Closed:
+
+- One ``make signoff`` from an empty folder at one commit: run r31, SIGNOFF
+  PASS at all four configurations, every target passing.
+- The repeat: every database of two builds equal up to the top's routed
+  database; the top's ECO, which lifted port registers in memory-address
+  order, takes them in name order from 7e27b27, and two builds of it are
+  equal.
+
+Open:
+
+- Flat timing: -1.7 ps at SS in run r34 and -2.4 ps in run r31 on
+  ``join0_ready`` into ``u_lane0/_42987_/ENA`` (``signoff/pending``). Run
+  r29's +0.9 ps came from another order of the ECO's lifts. The cause and
+  its fix, a lane netlist change, are as below.
+- One ``make signoff`` of 7e27b27 from an empty folder, and ``--release`` on
+  it.
+- Per-pin corrections of the lane views, as below.
+
 After runs r27 to r30
 ---------------------
 

@@ -1,5 +1,5 @@
 r31 to r34: a clean build of cf3af6c, a second build, and the top ECO's order
-============================================================================
+=============================================================================
 
 Run r29 reached every bar but was not one ``make signoff`` from an empty
 folder, and no second build had shown that the flow repeats. Run r31 is that
@@ -21,8 +21,11 @@ How they ran
   r31's.
 - r33 and r34: run r32's folder, and a copy of it, moved to 7e27b27 (the
   fix below), ``make final-top`` side by side from 05:30:01: the top's ECO
-  and final stages only, since nothing else reads the changed script. In
-  run r34's folder ``make -j2 signoff SIGNOFF_FLAGS=--record`` followed.
+  and final stages only, since nothing else reads the changed script (3,888 s
+  for the ECO). In run r34's folder ``make -j2 signoff
+  SIGNOFF_FLAGS=--record`` followed from 06:36:59, then the ``--release``
+  runs and ``make handoff``. Its stages before the top's ECO were thus built
+  at cf3af6c, whose inputs to them are 7e27b27's.
 
 The stage times of run r31, in seconds (run r32 beside it at the lowest
 priority):
@@ -137,3 +140,45 @@ repeats byte for byte), and its margin moved by 3.3 ps with the top's ECO
 order alone, so run r29's pass was not a property of the flow. The cause is
 unchanged: the lane's two hold buffers on the trunk that the clock gate
 shares with the registers that need them (``runs/r27_r29_hold_budget.rst``).
+
+Run r34's results
+-----------------
+
+SIGNOFF PASS at all four configurations: sju_lane and sju_lane-shift with 27
+checks passed (1,019 s and 999 s), sju and sju-shift with 29 (1,130 s and
+1,137 s). The lane's figures are run r31's. The top's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - sju, func and bist
+     - +5.3 / +133.7 / +191.4
+     - +6.5 / +8.4 / +3.1
+   * - sju, shift
+     - +33.5 / +147.4 / +198.4
+     - +6.5 / +8.4 / +3.1
+
+Port skew at SS 39.1 ps (``clk``), 24.2 ps (``lite_clk``) and 43.1 ps
+(``shift_top``); clock slew 48.2 ps at TT; DRC 0 (153,210 stock markers),
+LVS clean. IR drop at the top 1.689% (VSS, union) and 0.671% (VDD, shift).
+The targets script passes 15 of 15: the top's hold buffers 7.64% (218.70 of
+2,862.87 um2, 3,000 cells), SLVT 10.8% (2,267 of 20,987), IR sums 2.070% and
+0.896%. The scan, BIST and reset simulations and the chain description pass.
+
+Flat timing fails on the same path as in run r31:
+
+::
+
+    func SS FAIL ... setup_wns=-1.7 setup_tns=-1.7 hold_wns=6.5 ...
+    shift SS FAIL ... setup_wns=-2.1 setup_tns=-2.1 hold_wns=30.3 ...
+    func FF PASS ... setup_wns=191.4 setup_tns=0.0 hold_wns=3.1 ...
+
+    worst paths across a lane boundary: check, slack (ps), startpoint -> endpoint
+    setup     -1.7  join0_ready -> u_lane0/_42987_/ENA
+    setup      9.2  lane_rst_n[0]$_DFF_P_/QN -> u_lane0/u_group.position[27]$_SDFFE_PP0P_/D
+
+It stands in ``signoff/pending``. What was not run: one ``make signoff`` of
+7e27b27 from an empty folder.

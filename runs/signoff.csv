@@ -5,38 +5,38 @@ sju,bench_full_rate_end_ns,5737
 sju,bench_full_rate_start_ns,523
 sju,bench_shift_power_end_ns,1782
 sju,bench_shift_power_start_ns,1532
-sju,cell_area_um2,2862
+sju,cell_area_um2,2862.87
 sju,core_area_um2,71053.7
 sju,die_area_um2,72335
 sju,excepted_endpoints,3340
 sju,exceptions,15
-sju,hold_slack_ns,0.002318
+sju,hold_slack_ns,0.00312
 sju,max_delays_ns,3
 sju,period_ns,1
-sju,power_mw,120.469
-sju,setup_slack_ns,0.013704
+sju,power_mw,120.467
+sju,setup_slack_ns,0.005264
 sju,synth_cells,14478
 sju,timed_endpoints,31895
-sju,wire_length_um,440085
+sju,wire_length_um,440138
 sju-shift,bench_cycles,2355
 sju-shift,bench_elements_per_kcycle,3977
 sju-shift,bench_full_rate_end_ns,5737
 sju-shift,bench_full_rate_start_ns,523
 sju-shift,bench_shift_power_end_ns,1782
 sju-shift,bench_shift_power_start_ns,1532
-sju-shift,cell_area_um2,2862
+sju-shift,cell_area_um2,2862.87
 sju-shift,core_area_um2,71053.7
 sju-shift,die_area_um2,72335
 sju-shift,excepted_endpoints,3340
 sju-shift,exceptions,15
-sju-shift,hold_slack_ns,0.002318
+sju-shift,hold_slack_ns,0.00312
 sju-shift,max_delays_ns,3
 sju-shift,period_ns,1
-sju-shift,power_mw,55.4208
-sju-shift,setup_slack_ns,0.013704
+sju-shift,power_mw,55.4203
+sju-shift,setup_slack_ns,0.005264
 sju-shift,synth_cells,14478
 sju-shift,timed_endpoints,31895
-sju-shift,wire_length_um,440085
+sju-shift,wire_length_um,440138
 sju_lane,bench_cycles,6043
 sju_lane,bench_elements_per_kcycle,3977
 sju_lane,bench_full_rate_end_ns,5737
