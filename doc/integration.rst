@@ -6,9 +6,8 @@ which holds the four hardened lanes (``sju_lane``) and the 13 memories. It
 sits beside the combine unit, with every wide interface on its south edge,
 and is fed by one core clock, one register clock and two resets. Ports and
 registers are specified in the Linden-SJU interface document, and the
-structure in the Linden-SJU specification. Figures are from run r29, the
-build of release 1.1 (flow of commit 53874de), from whose databases the
-hand-off views were built.
+structure in the Linden-SJU specification. Figures are from run r34 (commit
+7e27b27), from whose databases the hand-off views were built.
 
 Pins
 ----
@@ -16,7 +15,7 @@ Pins
 Every signal pin is a 24 nm by 96 nm M5 shape on the die's south or north
 edge. The east and west edges carry none. There are 1,774 pins on the south
 edge and 267 on the north edge, 2,041 in all, as placed by
-``flow/floorplan_top.py`` and found in run r29's final DEF.
+``flow/floorplan_top.py`` and found in run r34's final DEF.
 
 .. list-table:: Port groups, west to east
    :header-rows: 1
@@ -164,9 +163,9 @@ register domain runs on ``shift_top`` through a clock multiplexer, and
 ``lite_clk`` is not needed.
 
 The block's clock trees are deep, because the four lanes sit behind their
-own trees and are balanced to the top's registers. At sign-off (run r29) the
-mean clock arrival at ``clk``'s port registers is 717.3 ps at SS, 517.3 ps at
-TT and 404.1 ps at FF, and at ``lite_clk``'s 713.2, 521.0 and 409.7 ps. Since
+own trees and are balanced to the top's registers. At sign-off (run r34) the
+mean clock arrival at ``clk``'s port registers is 716.5 ps at SS, 516.8 ps at
+TT and 403.8 ps at FF, and at ``lite_clk``'s 713.0, 520.8 and 409.6 ps. Since
 the budgets count from those registers, the chip's tree should deliver the
 block's clock pins that much ahead of the registers on the other side of each
 interface, or count the difference in its own budgets.
@@ -306,20 +305,20 @@ of the lane's run.
    :header-rows: 1
 
    * - Case
-     - Lane (run r29), limit 0.4%
-     - Top (run r29), limit 2.0%
+     - Lane (run r34), limit 0.4%
+     - Top (run r34), limit 2.0%
      - Sum, limit 2.4%
    * - union at full rate on all lanes
      - 0.381% (VDD) at 22.56 mW a lane
-     - 1.717% (VSS) at 120.5 mW
-     - 2.098%
+     - 1.689% (VSS) at 120.5 mW
+     - 2.070%
    * - shift, alternating data, gates open
      - 0.226% (VSS) at 12.41 mW a lane
      - 0.671% (VDD) at 55.4 mW
-     - 0.897%
+     - 0.896%
 
 Since static drop scales with current, the union case at 1.25 times its
-power would drop about 1.25 x 2.098% = 2.62% of the 3% limit. The sums are
+power would drop about 1.25 x 2.070% = 2.59% of the 3% limit. The sums are
 those of ``make targets``, which adds each level's worst rail. The IR maps of
 both cases at both levels are in ``runs/img`` (``make ir-maps``).
 
@@ -403,9 +402,9 @@ handoff-check`` holds each view to its source.
        sign-off runs' pin voltages (``make ir-maps``) and committed under
        ``runs/img``.
 
-The hand-off was built by ``make handoff`` from run r29's final databases:
+The hand-off was built by ``make handoff`` from run r34's final databases:
 all the views above at both levels, 41 files in its MANIFEST, with 27 of 27
-view checks passing (``runs/r27_r29_hold_budget.rst``). Release 1.0's, from
+view checks passing (``runs/r31_r34_repeat.rst``). Release 1.0's, from
 run r21, is described in ``runs/r21_release_1_0.rst``.
 
 Estimates

@@ -180,5 +180,14 @@ Flat timing fails on the same path as in run r31:
     setup     -1.7  join0_ready -> u_lane0/_42987_/ENA
     setup      9.2  lane_rst_n[0]$_DFF_P_/QN -> u_lane0/u_group.position[27]$_SDFFE_PP0P_/D
 
-It stands in ``signoff/pending``. What was not run: one ``make signoff`` of
-7e27b27 from an empty folder.
+It stands in ``signoff/pending``.
+
+The ``--release`` runs on run r34's databases pass at all four
+configurations: sju_lane and sju_lane-shift with 28 checks passed (07:35:12 to
+07:46:51, side by side), sju and sju-shift with 30 (to 08:03:27). ``make
+ir-maps`` then drew the IR maps from run r34's sign-off runs (the top's four
+changed, the lane's are equal), and ``make handoff`` built the views, 41
+files in its MANIFEST, with 27 of 27 view checks passing.
+
+What was not run: one ``make signoff`` of 7e27b27 from an empty folder, and
+``make handoff-bad`` on run r34's views.

@@ -22,7 +22,9 @@ path, `join0_ready` into lane 0's clock gate (`signoff/pending`). Run r34
 (commit 7e27b27, `runs/r31_r34_repeat.rst`) gives SIGNOFF PASS at sju_lane,
 sju_lane-shift, sju and sju-shift, the targets script passes all 15 targets
 (the top's hold buffers 7.64%), and the scan, BIST and reset simulations and
-the chain description pass. Run r31, one `make signoff` from an empty folder at cf3af6c, gave
+the chain description pass. `--release` passes at all four, and the hand-off
+(`make handoff`, 41 files, 27 of 27 view checks) is built from its
+databases. Run r31, one `make signoff` from an empty folder at cf3af6c, gave
 the same verdicts with flat timing at -2.4 ps. A second build of cf3af6c
 (run r32) equalled run r31's databases byte for byte up to the top's routed
 database and then split in the top's ECO, whose port registers were lifted
