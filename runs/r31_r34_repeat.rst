@@ -189,5 +189,6 @@ ir-maps`` then drew the IR maps from run r34's sign-off runs (the top's four
 changed, the lane's are equal), and ``make handoff`` built the views, 41
 files in its MANIFEST, with 27 of 27 view checks passing.
 
-What was not run: one ``make signoff`` of 7e27b27 from an empty folder, and
-``make handoff-bad`` on run r34's views.
+``make handoff-bad`` afterwards: each of its four bad copies fails its
+check. What was not run: one ``make signoff`` of 7e27b27 from an empty
+folder.
